@@ -1,0 +1,188 @@
+Monsoon-LBC design review
+=========================
+
+The plan was reviewed for ordinary operation (O), limits, errors and mode
+changes (L) and budgets (B), and a second review of the revised plan gave the
+findings R1 to R6. Every finding below has been fixed in the specification.
+Bench runs are named by their ``test=`` plusarg, model tests by their names in
+``model/test_lbc_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Capture windows were not tied to the pattern period. C2 began 9,090
+       cycles after C0, 772 samples into the pattern, so phase 2's 16 lags
+       held only sidelobes.
+     - high
+     - A free-running 256-beat receive counter, captures that start at
+       CAPTURE_BEAT, and LAG_BASE to move the lags to the loop delay.
+     - ``test_phases_captured_on_one_beat_peak_at_one_lag``, and bench run
+       test=workload
+   * - O2
+     - With every transmit lane at δ+e and ideal receivers the correlations
+       equal those of ideal transmitters and receivers at δ+e. Both tap sets
+       read δ+e and the loop is corrected to δ−e.
+     - high
+     - First-order separation that puts the common response on the receive
+       side.
+     - ``test_responses_land_on_their_side_and_rebuild_the_cascade``
+   * - O3
+     - Serial preload and drain made a pass 8 + 1,024 + 3 + 8·CLUSTERS
+       cycles, and 24 MACs needed 43,690 cycles for the correlations alone.
+     - medium
+     - Tasks follow each other with the drain overlapped, clusters staggered,
+       and CLUSTERS at 4.
+     - bench run test=workload (``FIGURE calibration_cycles`` against
+       42,000)
+   * - O4
+     - The pattern RAM has no write mask, so a 32-bit write of a word's high
+       half rewrote its low half.
+     - medium
+     - Low halves are staged and each word is written with its high half.
+     - bench run test=registers (in order and shuffled), and
+       ``test_pattern_window_stages_low_halves``
+   * - O5
+     - A correlation reaches 2^24 and needs 26 bits, which the 24-bit MAC
+       port cannot take.
+     - low
+     - CORR_SHIFT and VEC_SHIFT with saturation.
+     - ``test_full_scale_pattern_saturates_where_the_formulas_say``,
+       ``test_worst_case_magnitudes_fit_48_bits``, and a full-scale bench run is
+       not yet written
+   * - L1
+     - ``rx_rst_n`` during C1 cleared the done toggle, so the core took C1 as
+       done with 40 of 128 words written. ``core_rst_n`` during an AHB
+       handshake lost a write and returned stale data with OKAY.
+     - high
+     - Reset levels sent to every partner, both ends of a handshake cleared,
+       defined results, last-seen copies reloaded.
+     - bench run test=resets
+   * - L2
+     - tx_fclk stands still during the core reset, so no edge sampled the
+       reset, and gated flops never saw it. The beat select stayed unknown.
+     - high
+     - A reset synchronizer on tx_clk released after the divider restarts,
+       and the reset ORed into every clock-gate enable.
+     - bench run test=resets (from a random state), and the four-state reset
+       check is not yet written
+   * - L3
+     - A synchronizer on ``hresetn`` held the slave in reset for two edges
+       after AMBA's release, and the first transfer completed with OKAY and
+       no effect.
+     - high
+     - ``hresetn`` used as AMBA defines it, without a synchronizer.
+     - bench run test=resets (a write and a read in the first cycles after
+       each release)
+   * - L4
+     - Packing two beats before the write took 6 rx_fclk cycles when valid
+       dropped between them, and lost an odd final beat.
+     - medium
+     - Each beat written through the write mask at the second edge, and a
+       gap ends the calibration with CAPTURE_GAP.
+     - bench runs test=latency and test=errors
+   * - L5
+     - A dead lane or a receiver holding ready low kept the engine busy until
+       ``core_rst_n``.
+     - medium
+     - ABORT, CAPTURE_TIMEOUT and COEF_TIMEOUT, each ending with an error
+       outcome and an interrupt.
+     - bench run test=errors
+   * - B1
+     - Two capture pairs, a band and the result pair needed 123 um before
+       the correlator, against a width of 115 um.
+     - high
+     - One capture pair four high under the pattern block, and the width
+       derived as the sum of its columns (123.44 um).
+     - floorplan check in CI, not yet written, and the first placed run, not yet run
+   * - B2
+     - A scan-flop divider (87 to 116 ps) and the test mux (50 ps) put
+       tx_fclk at 403 to 445 ps against 420, and the core tree below the taps
+       needs 175 ps, not 100.
+     - high
+     - The divider on its own trunk branch as a plain fast flop, LVT or SLVT
+       clock cells, and a core_clk plan of 325 ps.
+     - insertion and skew report, not yet written, and the first clock tree, not yet
+       run
+   * - B3
+     - Utilization was taken from the synthesis area, which was itself low
+       (5,000 um2 against about 6,200).
+     - medium
+     - The core sized for 6,800 um2 of final cells (124 by 186 um), and
+       utilization measured on the final database.
+     - utilization figure of each placed run, not yet written
+   * - B4
+     - Three clusters need 11 passes a phase and miss 42,000 cycles.
+     - medium
+     - As O3.
+     - As O3
+   * - B5
+     - Every SRAM input failed hold at FF, needing 65 ps against about 43
+       ps from an adjacent flop.
+     - medium
+     - SRAM clock pins about 35 ps ahead of their input registers, and hold
+       buffers budgeted for the rest.
+     - hold at FF in the first routed sign-off run, not yet run
+   * - R1
+     - Alignment at every START lands on either of two receive beats, so two
+       calibrations with the same LAG_BASE could see lags four samples
+       apart and shift every tap set by four.
+     - high
+     - CTRL.ALIGN as a command of its own, the pattern from transmit beat 0,
+       pattern and receive counter kept running, LAG_BASE measured once per
+       alignment.
+     - bench run test=workload (the capture starts where the earlier
+       calibrations predicted)
+   * - R2
+     - With one weight per phase, an LO step of 90 degrees gives the XI to
+       XI pair a cosine and the XQ to XI pair a sine, so no weight set adds
+       both with equal gain and sign. Means over all 16 pairs mixed the two
+       polarizations.
+     - high
+     - Four weights for each within-polarization pair (32), and transmit and
+       receive means taken within each polarization.
+     - ``test_rotation_couples_lanes_by_cos_and_sin``,
+       ``test_identical_iq_lanes_get_identical_transmit_taps``
+   * - R3
+     - With the unit impulse fixed at tap 0, a cascade with a precursor
+       needs a transmit response before tap 0, so the precursor was lost and
+       the cascade check failed.
+     - medium
+     - SCALE.MAIN_TAP places the impulse, and the cascade check compares
+       against the cascade delayed by MAIN_TAP.
+     - ``test_main_tap_leaves_room_for_precursors``, and bench run test=workload
+       (peak at the main tap)
+   * - R4
+     - After an abort during a capture, a new START could take the old
+       capture's completion as its own C0 and correlate samples taken at the
+       wrong LO phase.
+     - high
+     - A cancel to the capture side, START refused while the cancel is
+       pending, and exactly one completion for every capture request.
+     - bench run test=errors (REFUSED with a cancel pending, abort in each
+       stage), and bench run test=resets (receive reset completes a cancel)
+   * - R5
+     - With toggles and reset levels both through two stages, an AHB
+       transfer waiting on the core could see the cleared acknowledge toggle
+       before the core reset, and end with OKAY and stale data.
+     - high
+     - Toggles cross with two stages more than the reset level, and the
+       minimum reset lengths include the added stages.
+     - bench run test=resets (each reset swept across the cycles of the AHB
+       and capture handshakes)
+   * - R6
+     - A reset synchronizer that drove the synchronous resets and clock-gate
+       enables directly asserted them at any point of the cycle. Part of a
+       domain could miss the first reset edge, and the divider could cut a
+       tx_fclk pulse short.
+     - medium
+     - Two plain flops after every reset synchronizer, and all synchronous
+       resets, clock-gate enables and the divider driven from the last one.
+     - reset paths timed in the sign-off timing runs, not yet run, and bench run
+       test=resets (all resets from a random state)

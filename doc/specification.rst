@@ -1,0 +1,979 @@
+Monsoon-LBC specification
+=========================
+
+Monsoon-LBC is the loopback self-calibration engine of a coherent optical DSP.
+It sends a stored periodic pattern on the four transmit lanes, captures the
+four receive lanes (XI, XQ, YI, YQ) through the looped-back optical path at
+four local-oscillator phases that firmware steps, and correlates every
+transmit lane with every receive lane at 16 lags. From the correlations it
+solves a 16-tap transmit response and a 16-tap receive response per lane by
+fixed-point least squares and sends them to the precompensator and the
+receive corrector.
+
+The block is ``monsoon_lbc``, one flat ASAP7 macro at 1.0 GHz with about
+48,000 standard cells and 19 SRAMs. Registers, ports and the exact result of
+every operation are defined in the interface specification. Module
+boundaries and the signals between units are fixed in the units section of
+the specification.
+
+Function
+--------
+
+Data flow
+~~~~~~~~~
+
+Data moves from the west edge eastwards. Each pattern lane reads its pattern
+RAM and launches two 32-bit beats per 64-bit word on ``tx_fclk``. The
+returning samples are taken by the capture lanes on ``rx_fclk`` and written
+into a ping or pong capture RAM. The correlator reads the pattern RAMs and
+one set of capture RAMs and writes 256 correlations per phase into that
+phase's result RAM. The solver combines the four result RAMs with the phase
+weights and the inverse Gram matrix and leaves the taps in the two tap RAMs,
+from which the coefficient writer sends them on the south edge. The AHB
+slave on the east edge reaches the registers and, while the engine is idle,
+every memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``lbc_pattern_ctrl``, ``lbc_pattern_lane`` (x4)
+     - core_clk, tx_fclk
+     - run state, transmit beat counter, alignment toggle, serializer and
+       pattern output flops
+   * - ``lbc_capture_ctrl``, ``lbc_capture_lane`` (x4)
+     - rx_fclk
+     - capture flops, receive beat counter, capture windows, capture RAM
+       writes
+   * - ``lbc_correlator``, ``lbc_corr_cluster``, ``lbc_mac8``
+     - core_clk
+     - ``CLUSTERS`` clusters of eight 8x8 MACs, feeders, pass scheduler,
+       result writer
+   * - ``lbc_solver``, ``lbc_mac18x24`` (x2)
+     - core_clk
+     - phase weighting, lane vectors, inverse-Gram product, tap rounding
+   * - ``lbc_coef_writer``
+     - core_clk
+     - two coefficient channels with their timeout
+   * - ``lbc_sequencer``
+     - core_clk
+     - calibration control, phase requests, capture requests and cancels,
+       outcome and interrupts
+   * - ``lbc_regs``
+     - core_clk
+     - registers, memory windows, core end of the AHB handshake
+   * - ``lbc_ahb_slave``
+     - hclk
+     - AHB-Lite decode, early errors, hclk end of the handshake, ``irq``
+   * - ``monsoon_lbc``
+     - core_clk
+     - frame counter, memory port selection, clock and reset structure
+
+Alignment
+~~~~~~~~~
+
+Alignment is a command of its own (CTRL.ALIGN) and is never part of a
+calibration. ALIGN restarts the pattern at transmit beat 0. When beat 0 is
+launched, the pattern control changes ``align_toggle``, and the capture
+control zeroes its free-running 256-beat receive counter when the toggle
+arrives and answers with ``align_ack_toggle``, which sets STATUS.ALIGNED.
+
+In loopback, ``rx_fclk`` is frequency-locked to ``tx_fclk`` and differs only
+in phase, so the received pattern repeats every 256 receive beats. Once the
+pattern and the receive counter run, the offset between transmit and receive
+beats is fixed, and every capture that starts at receive beat CAPTURE_BEAT
+sees the same samples. Because ``align_toggle`` crosses asynchronously, that
+offset is known only to within one beat (four samples). Firmware therefore
+measures LAG_BASE once after each alignment, and the pattern and the receive
+counter keep running across calibrations. A calibration never realigns, so
+the one-beat uncertainty cannot move the lags from one calibration to the
+next.
+
+Calibration sequence
+~~~~~~~~~~~~~~~~~~~~
+
+START is accepted when STATUS.ALIGNED is 1 and no capture cancel is pending.
+Phase ``p`` is captured into buffer ``p mod 2`` of every lane and correlated
+from it, so capture ``p+1`` may start only when correlation ``p-1`` has
+finished. Captures and correlations then overlap as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Capture
+     - Correlation
+     - Firmware
+   * - 1
+     - C0 into ping
+     -
+     -
+   * - 2
+     - C1 into pong
+     - X0 from ping
+     - steps the LO to phase 1
+   * - 3
+     - C2 into ping
+     - X1 from pong
+     - steps the LO to phase 2
+   * - 4
+     - C3 into pong
+     - X2 from ping
+     - steps the LO to phase 3
+   * - 5
+     -
+     - X3 from pong
+     -
+
+The solve and the coefficient write follow X3. Each capture is requested
+SETTLE cycles after its turn comes, starts when the receive counter next
+equals CAPTURE_BEAT, and fills 256 beats of all four lanes. The phase
+request for phase ``p+1`` is raised as soon as capture ``p`` completes, so
+firmware steps the LO while correlation ``p`` runs. The calibration ends
+early on ABORT, a capture timeout, a capture gap, a coefficient timeout or a
+receive reset, with the outcome codes of the interface specification.
+
+An abort or timeout while a capture is outstanding sends a cancel to the
+capture side and sets STATUS.CANCEL_PENDING. The capture side answers every
+request with exactly one completion, which is complete, gap or cancelled.
+CANCEL_PENDING clears when that completion arrives or when the capture side
+is seen in reset. A START while it is set is refused (outcome REFUSED), so a
+completion from an ended calibration can never be taken for a capture of the
+next one.
+
+Correlator
+----------
+
+Tasks and passes
+~~~~~~~~~~~~~~~~
+
+A task is one transmit lane ``t``, one receive lane ``r`` and one half ``h``
+of the 16 lags, numbered ``k = 8t + 2r + h``, so a phase has 32 tasks. Pass
+``n`` gives task ``n*CLUSTERS + c`` to cluster ``c``. With four clusters every
+pass works on one transmit lane, so all clusters read the same pattern RAM,
+each in its own slot.
+
+A cluster holds eight MACs, one per lag ``8h + j``. Every MAC takes the same
+receive sample, while the pattern samples move from MAC to MAC through the
+operand registers, one cycle per MAC. MAC ``j`` therefore sums
+``tx[n] * rx[(n + LAG_BASE + 8h + j) mod 1024]`` over the task's 1,024
+samples and finishes one cycle after MAC ``j-1``.
+
+Each MAC is an operand register pair, an 8x8 signed multiply into a 16-bit
+product register and a 32-bit accumulator. The accumulate loop holds only the
+adder and its clear mux and is the one single-cycle loop of the correlator. A
+correlation is a sum of 1,024 products of at most 2^14 in magnitude, so it
+stays within +-2^24 and needs 26 bits. The 32-bit accumulator cannot
+overflow.
+
+Cluster timing
+~~~~~~~~~~~~~~
+
+Each cluster gets one slot per 8-cycle frame on its pattern RAM and on each
+capture RAM read port, and a task consumes one 64-bit word (8 samples) of
+each per frame. The 1,031 receive samples of a task wrap around the
+1,024-sample buffer onto its first word, which the feeder replays, and the
+last pattern word of a task is kept while the next task's words are read, so
+128 reads of each RAM cover a task.
+
+Tasks of one cluster follow each other without a gap. Each accumulator is
+read out in the cycle in which the first product of the next task replaces
+its sum, so the eight results of a task leave on eight consecutive
+cycles while the next task runs. A pass therefore takes 1,024 cycles.
+
+Clusters start 9 cycles apart, one frame and one cycle. Each cluster then
+meets its own slot at the same point of its 8-cycle read pattern, and its
+eight result writes end before the next cluster's begin, so the single-port
+result RAM sees one writer at a time. A phase takes ``ceil(32 / CLUSTERS)``
+passes plus about 40 cycles to reach frame 0, fill the pipeline and drain the
+last results, plus ``9 * (CLUSTERS - 1)`` cycles of stagger.
+
+Sizing
+~~~~~~
+
+``CLUSTERS`` (3, 4 or 5) sets the number of MACs at 8 per cluster and is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CLUSTERS
+     - MACs
+     - Passes per phase
+     - Four phases (cycles)
+     - Calibration (cycles)
+   * - 3
+     - 24
+     - 11
+     - 4 x (11 x 1,024 + 58) = 45,288
+     - about 50,400
+   * - 4
+     - 32
+     - 8
+     - 4 x (8 x 1,024 + 67) = 33,036
+     - about 38,200
+   * - 5
+     - 40
+     - 7
+     - 4 x (7 x 1,024 + 76) = 28,976
+     - about 34,100
+
+Three clusters miss the 42,000-cycle limit on the correlations alone. Five
+clusters gain about 4,000 cycles that the limit does not need, at the cost of
+eight more MACs whose accumulate loops must close in one cycle under the SLVT
+cap. The RTL accepts all three values.
+
+Solver
+------
+
+The solver uses only the eight pairs within a polarization, and the
+interface specification, section Solve, defines every result bit-exactly.
+The steps are:
+
+1. Each correlation enters the 24-bit MAC port shifted right by CORR_SHIFT
+   and saturated. The four phases of every pair are summed with the pair's
+   own weights, four per pair and 32 in all.
+2. Within each polarization, the transmit vector of a lane is its row mean
+   over the two receive lanes less the mean of the polarization's four
+   pairs, and the receive vector is the column mean.
+3. Each lane vector enters the 18-bit port shifted right by VEC_SHIFT and
+   saturated.
+4. Each vector is multiplied by the 16x16 inverse Gram matrix.
+5. The products are rounded, shifted right by OUT_SHIFT and saturated to 28
+   bits. A transmit lane gets a unit impulse at tap SCALE.MAIN_TAP.
+
+The per-pair weights let firmware give each coupled I/Q pair equal gain and
+sign when the LO rotates I into Q. A response common to all lanes of a
+polarization cannot be told apart into its transmit and receive shares, and
+the convention puts it on the receive side. The transmit response is a unit
+impulse at MAIN_TAP plus what differs between transmit lanes, so taps before
+the main tap keep the precursors. A transmit tap set convolved with a receive
+tap set matches the measured cascade delayed by MAIN_TAP samples, and the
+reference model checks that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - sample
+     - signed 8 bits
+     -
+   * - correlation
+     - signed 32 bits
+     - +-2^24 (26 bits)
+   * - port value (24-bit port)
+     - signed 24 bits, saturated
+     -
+   * - weight
+     - signed 18 bits
+     -
+   * - weighted pair sum
+     - exact
+     - 4 x 2^17 x 2^23 = 2^42 (44 bits)
+   * - lane vector before shift
+     - exact
+     - 2^44 (46 bits)
+   * - lane vector (18-bit port)
+     - signed 18 bits, saturated
+     -
+   * - inverse Gram entry
+     - signed 24 bits
+     -
+   * - Gram product
+     - exact
+     - 16 x 2^17 x 2^23 = 2^44 (46 bits)
+   * - tap
+     - signed 28 bits, Q4.24, saturated
+     - 1.0 is 0x1000000
+
+Every intermediate fits the 48-bit accumulator of ``lbc_mac18x24``. Step 1
+takes 8 x 16 x 4 = 512 products and step 4 takes 8 x 16 x 16 = 2,048, so the
+two MACs need about 1,280 cycles of arithmetic. The solve is budgeted at
+4,000 cycles, and its length is to be measured.
+
+Memories
+--------
+
+All 19 memories are ASAP7 fakeram macros behind the ``lbc_sram_*`` and
+``lbc_regfile_128x64`` wrappers. Their simulation models are the project's
+own. The Liberty models are typical-only, so every timing or power figure
+that rests on them is an estimate, and the constraints derate the macros by
+10%. A macro's inputs come straight from flops and its read data goes
+straight into the wrapper's output register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Area (um2)
+     - Clock
+     - Users
+   * - ``g_pattern[0..3].u_pattern_ram``
+     - fakeram7_128x64
+     - 16.72 x 21.60
+     - 4 x 361.2
+     - core_clk
+     - pattern lane, correlator, AHB
+   * - ``g_capture[0..3].g_buffer[0..1].u_capture_ram``
+     - fakeregfile_128x64
+     - 8.36 x 33.60
+     - 8 x 280.9
+     - write rx_fclk, read core_clk
+     - capture lane (write), correlator and AHB (read)
+   * - ``g_result[0..3].u_result_ram``
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - 4 x 351.1
+     - core_clk
+     - correlator (write), solver and AHB (read)
+   * - ``u_gram_ram``
+     - fakeram7_256x32
+     - 8.36 x 42.00
+     - 351.1
+     - core_clk
+     - AHB (write), solver and AHB (read)
+   * - ``g_tap[0..1].u_tap_ram``
+     - fakeram7_64x28
+     - 14.63 x 6.00
+     - 2 x 87.8
+     - core_clk
+     - solver, coefficient writer, AHB
+
+The macro area is 1,444.6 + 2,247.2 + 1,755.6 + 175.6 = 5,623 um2. Every
+signal pin of these macros is on its west side.
+
+Pattern RAM slot frame
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pattern RAM has one port and three users. The 3-bit frame counter in the
+top allots its cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - User
+   * - 0, 4
+     - the lane's pattern unit
+   * - 1, 2, 3, 5
+     - correlator clusters 0 to 3
+   * - 6
+     - correlator cluster 4 (only with five clusters)
+   * - 7
+     - unused while the engine runs
+   * - any
+     - AHB window, only while the engine is idle and the pattern is stopped
+
+The pattern lane reads one word in every four cycles, which is exactly the
+two beats that ``tx_fclk`` sends in that time. The divider is released by
+the same reset as the frame counter, so ``tx_fclk`` rises on the core edges
+that end frames 1, 3, 5 and 7, and the word read in slot 0 or 4 is handed to
+the transmit flops at a fixed edge. A capture RAM read port serves cluster
+``c`` in slot ``c`` and the AHB window while the engine is idle.
+
+SRAM hold budget
+~~~~~~~~~~~~~~~~
+
+A fakeram input needs 50 ps of hold. With the 10% derate and 10 ps of hold
+uncertainty that is 50 x 1.1 + 10 = 65 ps, while a flop beside the macro
+gives about 43 ps at FF. The macro clock pins are therefore planned about
+35 ps ahead of their input registers, which leaves 43 + 35 - 65 = 13 ps.
+Hold buffers cover the spread beyond that, and their count is to be measured
+after routing.
+
+The early clock costs the write side 35 ps, which it can spare, because a
+flop, a short wire and 55 ps of setup leave most of the 970 ps after the
+setup uncertainty. The read side gains the 35 ps. Its path is 218 ps of access time,
+240 ps with the derate, plus a short wire and the setup of the output
+register, about 300 ps of its 970.
+
+The 35 ps offset counts in the 80 ps core_clk skew target, which is measured
+over registers and SRAM clock pins together, so the register tree itself
+must stay within about 45 ps. The write clocks of the capture regfiles are
+set early the same way in the ``rx_fclk`` tree.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty setup / hold
+     - Insertion target
+   * - core_clk
+     - port ``core_clk``, northeast corner
+     - 1.0 ns
+     - 30 / 10 ps
+     - 350 ps from the pin, 80 ps skew
+   * - tx_fclk
+     - ``lbc_clock_div2`` from core_clk
+     - 2.0 ns
+     - 60 / 10 ps
+     - 420 ps from the core_clk pin
+   * - rx_fclk
+     - port ``rx_fclk``, west edge
+     - 2.0 ns
+     - 60 / 10 ps
+     - 200 ps planned to the capture flops
+   * - hclk
+     - port ``hclk``, east edge
+     - 4.0 ns
+     - 120 / 10 ps
+     - none
+
+tx_fclk is a generated clock of core_clk and is timed with it. rx_fclk and
+hclk are asynchronous to core_clk and to each other. An ``lbc_clock_mux`` at
+the root of tx_fclk, rx_fclk and hclk selects core_clk in test mode.
+
+core_clk
+~~~~~~~~
+
+core_clk enters at the northeast corner while most of its sinks lie toward
+the west edge, so its tree is built in two parts. A buffered trunk on M6 and
+M7, with double width and double spacing, runs from the pin to the core
+centre, about 62 + 93 = 155 um. An H-tree of two levels then reaches four
+quadrant taps, about 31 + 46.5 = 77.5 um from the centre. The tree builder
+builds only below the taps, and the SRAM clock pins are connected above the
+register leaves after the tree is built, so that they arrive early. Clock wires
+are estimated with M5 and M6 resistance, and clock cells are LVT or SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget at SS
+   * - trunk, corner pin to core centre
+     - 80 ps
+   * - H-tree, centre to quadrant taps
+     - 70 ps
+   * - tap buffer, clock gate, two buffer levels
+     - 175 ps
+   * - total
+     - 325 ps of 350
+
+The 25 ps left is small. If the first tree misses, SLVT clock cells and a
+shorter trunk are the first remedies.
+
+tx_fclk
+~~~~~~~
+
+The divider takes core_clk from its own branch off the trunk along the north
+edge, not through the H-tree. Its flop is a plain fast flop outside the scan
+chains. The tx_fclk tree is local to the pattern band and feeds the pattern
+output flops and the ``tx_fclk`` port from one tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget at SS
+   * - trunk branch to the divider
+     - 100 ps
+   * - divider
+     - 60 ps
+   * - test mux
+     - 50 ps
+   * - local tree to flops and port
+     - 80 ps
+   * - total
+     - 290 ps of 420
+
+rx_fclk
+~~~~~~~
+
+rx_fclk enters on the west edge beside the capture pins. The 132 capture
+flops hang ungated from its tree just below the test mux, and the tree to
+them is planned at 200 ps or less at SS. The write stage of each lane has its
+own clock gate. Hold at a capture flop needs the clock at CK to arrive no
+later than the data, which changes at the pins 250 ps after the launching
+edge, less the hold time and 10 ps of uncertainty, plus the pin-to-D delay.
+No hold buffer is put on a capture path. Each beat is written into its half
+of a regfile word through the write mask at the second edge after its
+capture flop, two cycles inside the 4-cycle limit, whatever the gaps in
+valid.
+
+hclk
+~~~~
+
+hclk enters on the east edge and feeds a local tree at the AHB slave. Its
+insertion delay is not constrained because the AHB ports are timed against
+the mean hclk arrival.
+
+Clock gates
+~~~~~~~~~~~
+
+Clock gates are ``lbc_clock_gate`` instances, one per correlator cluster, one
+for the solver and one per capture lane's write stage. Each has its test
+enable on ``scan_en`` and is placed high in its tree so that it drives a
+balanced subtree. Each enable is ORed with its domain's reset, so gated flops
+see every reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Made by
+     - Domain
+   * - ``core_rst``
+     - ``core_rst_n``
+     - ``lbc_reset_sync`` on core_clk
+     - core_clk logic, the divider
+   * - ``tx_rst``
+     - (from ``core_rst``)
+     - ``lbc_reset_sync`` on tx_clk, asserted by ``core_rst``
+     - pattern output flops, ``align_toggle``
+   * - ``rx_rst``
+     - ``rx_rst_n``
+     - ``lbc_reset_sync`` on rx_clk
+     - capture logic
+   * - ``h_rst``
+     - ``hresetn``
+     - inverted pin, no synchronizer
+     - AHB slave, ``irq``
+
+All flops except those in ``lbc_reset_sync`` use a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one. ``lbc_reset_sync`` has two
+asynchronous-assert stages followed by two plain flops in its domain.
+Every synchronous reset, every clock-gate enable and the divider are driven
+from the last plain flop, so assertion reaches the logic on a clock edge and
+is timed like the release. ``core_rst_n`` and ``rx_rst_n`` may assert at any
+time. ``hresetn`` is released synchronously to hclk as AMBA defines it, is
+timed as an AHB input and is used without a synchronizer, so the slave takes a
+transfer in the first cycle after the release.
+
+``core_rst`` holds the divider, so tx_clk stands still while the core is in
+reset. ``tx_rst`` is released two tx_clk edges after the divider restarts,
+and its assertion comes from a core_clk flop and is timed.
+
+What each reset does at the ports and registers, and its minimum length, is
+stated in the interface specification, section Resets.
+
+Reset levels and toggles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain's reset state is sent as a level to every domain that it talks
+to. A level crosses with two synchronizer stages and a handshake toggle with
+four. While a domain sees its partner in reset, it clears its end of every
+handshake with that partner and ends the pending operation with a defined
+result. While either side is in reset, the receiving domain reloads the
+last-seen copy of each toggle from its synchronizer output. The synchronizer
+flops themselves are never reset.
+
+The two extra stages make the reset arrive first. The level is seen at most
+three receiving edges after it is asserted, counting one edge lost to
+metastability. A toggle that the reset cleared changes one sending cycle
+later and needs at least four receiving edges, so it arrives at least one
+edge after the level. With three stages it could arrive on the same edge,
+which leaves no margin.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset of length ``R`` in a domain with period ``T_D`` must satisfy two
+conditions. Its partner, with period ``T_P``, must still see the reset level
+when the cleared toggle leaves its four-stage synchronizer. The toggle
+changes ``T_D`` after the reset asserts and settles within 5 ``T_P``, while
+the level is seen until at least ``T_P`` after the reset ends, so
+``R > 4 T_P + T_D``. Its own last-seen copies must reload from synchronizers
+that have settled, which takes 5 ``T_D``. The pin length bounds ``R`` from
+below, because the synchronizer adds two edges at assertion and at least
+three at release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Partner condition
+     - Own condition
+     - Needed
+     - Minimum length
+   * - ``core_rst_n``
+     - 4 x 4 + 1 = 17 ns (hclk), 4 x 2 + 1 = 9 ns (rx_fclk)
+     - 5 x 1 = 5 ns
+     - 17 ns
+     - 64 ns
+   * - ``rx_rst_n``
+     - 4 x 1 + 2 = 6 ns (core_clk)
+     - 5 x 2 = 10 ns
+     - 10 ns
+     - 64 ns
+   * - ``hresetn``
+     - 4 x 1 + 4 = 8 ns (core_clk)
+     - 5 x 4 = 20 ns
+     - 20 ns
+     - 64 ns
+
+The interface specification sets 64 ns (16 hclk cycles) for all three
+resets, more than three times the largest need. The clocks of the domain and
+of its partners must run during the reset. The tx domain sets no condition of its own because its
+clock stands still during the core reset, and its flops are cleared on the
+tx_clk edges after the release.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - hclk
+     - core_clk
+     - request toggle with held ``req_addr``, ``req_write``, ``req_wdata``
+     - toggle, 4 stages, held data
+   * - core_clk
+     - hclk
+     - acknowledge toggle with held ``ack_rdata``, ``ack_error``
+     - toggle, 4 stages, held data
+   * - core_clk
+     - hclk
+     - ``core_in_reset``, interrupt level
+     - level, 2 stages
+   * - hclk
+     - core_clk
+     - ``hresetn``
+     - level, 2 stages
+   * - core_clk
+     - rx_fclk
+     - ``cap_req_toggle`` with held ``cap_req_buffer`` and ``cap_req_beat``,
+       and ``cap_cancel_toggle``
+     - toggle, 4 stages, held data
+   * - core_clk
+     - rx_fclk
+     - ``core_in_reset``
+     - level, 2 stages
+   * - rx_fclk
+     - core_clk
+     - ``cap_done_toggle`` with held ``cap_done_status``, and
+       ``align_ack_toggle``
+     - toggle, 4 stages, held data
+   * - rx_fclk
+     - core_clk
+     - ``rx_in_reset``
+     - level, 2 stages
+   * - tx_fclk
+     - rx_fclk
+     - ``align_toggle``
+     - toggle, 4 stages
+   * - rx_fclk
+     - core_clk
+     - capture samples
+     - the capture regfile, read only after ``cap_done_toggle`` arrives
+   * - core_clk
+     - tx_fclk
+     - pattern words, run state, ``tx_rst`` assertion
+     - synchronous, generated clock
+
+Held data is stable from the toggle's change until the answer. Every
+asynchronous crossing path carries ``set_max_delay -ignore_clock_latency`` of
+1.0 ns and ``set_false_path -hold``, and no clock groups are used. The 1.0 ns
+bound is at most one period of the fastest receiving clock, so held data is
+settled at the receiving flops long before the four-stage toggle that
+announces it. During a calibration a capture buffer changes hands only with
+the request and done toggles, so its two ports never address it at the same
+time.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Settings
+     - Clocks
+   * - func
+     - ``constraints/monsoon_lbc_func.sdc``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - all four clocks
+   * - shift
+     - ``constraints/monsoon_lbc_shift.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - core_clk at 10 ns on every flop through the test muxes
+
+In test mode every SRAM is disabled and the tx_fclk, rx_fclk and hclk roots
+carry core_clk, so the ``tx_fclk`` port forwards core_clk.
+
+Ports
+-----
+
+The ports are listed one by one in the interface specification, section
+Ports. There are 452 signal pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Clock
+     - Pins
+   * - capture (``rx_fclk``, ``rx_rst_n``, ``cap_*``)
+     - west, south part
+     - M4
+     - rx_fclk
+     - 2 + 4 x 33 = 134
+   * - pattern (``tx_fclk``, ``pat_*``)
+     - west, north part
+     - M4
+     - tx_fclk
+     - 1 + 4 x 33 = 133
+   * - coefficient (``coef_*``)
+     - south
+     - M5
+     - core_clk
+     - 2 x 35 + 2 = 72
+   * - AHB-Lite (``h*``, ``irq``)
+     - east
+     - M4
+     - hclk
+     - 58 in, 35 out = 93
+   * - clock, reset, test (``core_clk``, ``core_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``)
+     - north, east end
+     - M5
+     - core_clk
+     - 4 + 8 + 8 = 20
+
+The 33 pins of a lane (32 data and valid) are contiguous, with lanes in the
+order XI, XQ, YI, YQ from south to north. Each capture lane's pins lie beside
+its own pair of capture regfiles. Each capture bit goes from its pin through
+the port buffer straight to its capture flop, with no other cell.
+
+Port timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Budget outside the block
+     - Reference
+     - Left inside
+   * - capture inputs
+     - func
+     - data changes no sooner than 0.25 ns and is settled by 1.0 ns after
+       the launching edge
+     - rx_fclk at its pin
+     - 2.0 - 1.0 - 0.06 = 0.94 ns for setup
+   * - pattern outputs
+     - func
+     - 0.7 ns setup and 0.3 ns hold to the falling edge
+     - ``tx_fclk`` at its pin
+     - data may change from 0.7 ns before to 0.3 ns after the rising edge
+   * - coefficient inputs
+     - func
+     - 0.45 ns
+     - mean core_clk arrival
+     - 1.0 - 0.45 - 0.03 = 0.52 ns
+   * - coefficient outputs
+     - func
+     - 0.5 ns
+     - mean core_clk arrival
+     - 1.0 - 0.5 - 0.03 = 0.47 ns
+   * - AHB inputs and outputs
+     - func
+     - 1.8 ns
+     - mean hclk arrival
+     - 4.0 - 1.8 - 0.12 = 2.08 ns
+   * - scan and test ports
+     - func
+     - 40% of the period
+     - mean clock arrival
+     -
+   * - every port
+     - shift
+     - 40% of the period, 4 ns at 10 ns
+     - mean clock arrival
+     -
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output drives 5 fF.
+Minimum delays are 0 except the capture inputs' 0.25 ns and the pattern
+outputs' -0.3 ns.
+
+The pattern window follows from the sampling edge. Data launched at a rising
+edge of ``tx_fclk`` is sampled at the falling edge 1,000 ps later and must be
+stable from 700 ps before it, so it may change up to 300 ps after the rising
+edge at the pins. It must also hold until 300 ps after the falling edge, and
+the next launch is 1,000 ps after that, so data may also change up to 700 ps
+before the rising edge. Data and forwarded clock come from one tree, so the window is wide,
+and the binding target is the 40 ps spread of each lane's 33 pins.
+
+Floorplan
+---------
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - scan flops, 7,000 at 0.36 um2
+     - 2,520 um2
+   * - other cells, 41,000 at about 0.09 um2
+     - 3,690 um2
+   * - after synthesis
+     - about 6,200 um2
+   * - after taps, clock trees, hold buffers and repair (about +10%)
+     - about 6,800 um2
+   * - macros
+     - 5,623 um2
+   * - core at 54% utilization, (6,800 + 5,623) / 0.54
+     - about 23,000 um2
+
+At 1.5 tall to 1 wide, the core is ``sqrt(23,000 / 1.5)`` = 124 um wide and
+186 um tall, with the west edge as a long side. Utilization counts cells,
+taps and macros over the core area and is measured on the final database.
+The cell figures are to be measured at the first synthesis.
+
+Columns
+~~~~~~~
+
+The floorplan follows the data flow from west to east, and its width is the
+sum of its columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+   * - west band, with the capture flops (south) and pattern output flops (north)
+     - 15
+   * - capture ping regfiles, mirrored so that their pins face east
+     - 8.36
+   * - capture channel, with the write, read address and read data registers
+     - 15
+   * - capture pong regfiles
+     - 8.36
+   * - correlator clusters and feeders, sequencer below
+     - 30
+   * - result SRAMs, mirrored
+     - 8.36
+   * - result channel, with the SRAM registers and the solver
+     - 15
+   * - result and inverse-Gram column
+     - 8.36
+   * - east band, with the AHB slave
+     - 15
+   * - total
+     - 123.44
+
+The height is set by the capture pair, four regfiles high (4 x 33.6 = 134.4
+um), under the pattern block, two SRAMs high (2 x 21.6 = 43.2 um) against the
+north edge. That is 177.6 um of 186, which leaves 8.4 um between the two
+blocks. The pattern SRAMs stand 2 by 2 with pins facing a common 15 um
+channel, so the block is 2 x 16.72 + 15 = 48.4 um wide and reaches from 15 to
+63.4 um, over the west part of the correlator column.
+
+The result SRAMs stand three high (126 um) and the inverse-Gram SRAM and the
+fourth result SRAM two high (84 um) in two facing columns. Their north ends
+stay no higher than the south edge of the pattern block (186 - 43.2 = 142.8
+um), so that the 13.3 um between the pattern block's east side (63.4 um) and
+the result columns (76.7 um) never lies between two macros. The solver sits
+in the result channel and below the shorter column. The tap SRAMs and the
+coefficient writer stand at the south-east, near the coefficient pins.
+
+.. code-block:: text
+
+    north   scan, test and reset pins                 core_clk pin (NE corner)
+         +------+-------------------+------------+--------------+------+
+         | pat  | pattern SRAMs 2x2 |            |              |      |
+         | out  | facing a channel  | correlator | result and   | AHB  |
+    west +------+--+---------+--+---+ clusters   | inverse-Gram | slave| east
+    pins | cap  |P | capture |P |   | and        | SRAMs, two   | band | AHB
+         | in   |I | channel |O |   | feeders    | facing       |      | pins
+         | band |N |         |N |   |            | columns      |      |
+         |      |G |         |G |   +------------+--------------+      |
+         |      |  |         |  |   | sequencer  | solver, taps |      |
+         +------+--+---------+--+---+------------+--------------+------+
+    south                 coefficient pins, coefficient writer
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+Macros are placed by script from the data flow, unrotated or mirrored about
+the y axis only, on the manufacturing grid. Each macro is flush with a core
+edge or has at least 14 um of rows beside it, and has a halo. Channels
+narrower than that carry a soft blockage, including the 8.4 um between the
+pattern block and the capture pair.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps, and an M8
+and M9 mesh fed from the block's M9 pins. The macros' M4 supply pins connect
+to the M5 straps. Signals route on M2 to M7.
+
+Static IR drop is limited to 3% per rail, which is 19 mV at the 0.63 V SS
+supply. The analysis counts 2 mW for each SRAM, 38 mW for the 19, or about
+60 mA at 0.63 V. The logic power comes from the activity of the workload
+bench run and is to be measured. The 3% is the block's share measured from
+its own M9 pins, because the drop in the chip grid above adds to it.
+
+Design for test
+---------------
+
+Every flop except those of the reset synchronizers and the divider is on one
+of 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. With about 7,000
+flops a chain holds about 875, which shift in 8.75 us at 100 MHz. Chains are
+stitched by placement and kept within one clock tree where possible. Where a
+chain passes from one tree to another, a lockup latch holds the data for
+half a cycle to absorb the skew between the trees in shift.
+
+No chain ends on a synchronizer's first stage, so that no output port is
+driven from a node that can go metastable in functional mode. Clock gates are
+opened by ``scan_en`` in shift. The SRAMs are disabled in test mode and are
+not tested by scan.
+
+Throughput budget
+-----------------
+
+The limit is 42,000 core_clk cycles from the START write to done, with
+firmware answering each phase request at once. Firmware's own settling time
+for the LO is not part of the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles (CLUSTERS = 4)
+   * - SETTLE before the first capture
+     - SETTLE
+   * - first capture (request crossing, 256 beats at 2 ns, write and done
+       crossing)
+     - about 530
+   * - wait for CAPTURE_BEAT before the first capture
+     - 0 to 510
+   * - four correlations, 4 x (8 x 1,024 + 67)
+     - about 33,040
+   * - solve
+     - at most 4,000
+   * - coefficient write, 64 taps per channel with ready high
+     - about 100
+   * - total
+     - at most about 38,200 + SETTLE
+
+With SETTLE at 0 the margin is about 3,800 cycles (9%). Captures 1 to 3 and
+the phase handshakes run during the correlations and do not add to the
+total, as long as firmware answers a phase request and SETTLE ends within
+about 7,200 cycles (one correlation of about 8,260 cycles less a capture of
+up to 1,040). The workload bench run reports the figure on its
+``FIGURE calibration_cycles`` line, and the value is to be measured.

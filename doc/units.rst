@@ -59,7 +59,7 @@ Clocks and resets
        synchronous as well as release
    * - ``tx_rst``
      - ``lbc_reset_sync`` on ``tx_clk``, asserted by ``core_rst``
-     - released two ``tx_clk`` edges after the divider restarts; its
+     - released four ``tx_clk`` edges after the divider restarts; its
        assertion comes from a ``core_clk`` flop and is timed
    * - ``rx_rst``
      - ``lbc_reset_sync`` on ``rx_clk`` from ``rx_rst_n``
@@ -68,8 +68,11 @@ Clocks and resets
      - ``~hresetn``
      - no synchronizer, as AMBA defines it
 
-``core_rst`` also holds the divider, so ``tx_clk`` stands still while the core
-is in reset. Every clock gate's enable is ORed with its domain's reset.
+The divider is held by ``core_rst`` delayed by six ``core_clk`` cycles. The
+delay gives the ``tx_clk`` logic three edges with ``tx_rst`` asserted before
+the clock stops, so the pattern port and the align toggle are cleared, and
+its even length keeps the phase between ``frame`` and ``tx_clk``. ``tx_clk``
+then stands still until the core leaves reset. Every clock gate's enable is ORed with its domain's reset.
 
 Frame counter
 -------------
@@ -127,10 +130,14 @@ Datapath units
   ``CLUSTERS`` (3, 4 or 5, default 4) clusters of eight MACs. A phase's 32
   tasks are numbered ``k = 8*t + 2*r + h`` (transmit lane ``t``, receive lane
   ``r``, half ``h`` of the 16 lags); pass ``n`` gives task ``n*CLUSTERS + c``
-  to cluster ``c``. A cluster computes lags ``8h`` to ``8h+7`` and drains its
-  eight accumulators into the phase's result RAM at ``16*(4t+r) + 8h + j``.
-  Clusters start 8 cycles apart and each preloads its next task during its
-  flush and drain. ``lbc_mac8`` is an operand register pair, an 8x8 signed
+  to cluster ``c``. A cluster computes lags ``8h`` to ``8h+7`` and writes its
+  eight sums into the phase's result RAM at ``16*(4t+r) + 8h + j``. The
+  transmit sample is chained through the cluster's eight MACs while all of
+  them take the same receive sample, so MAC ``j`` ends its task one cycle
+  after MAC ``j-1`` and each sum is read out in the cycle that its clear mux
+  starts the next task. Tasks therefore run back to back at 1,024 cycles, and
+  one result register per cluster suffices. Clusters start 9 cycles apart,
+  so their result writes never meet. ``lbc_mac8`` is an operand register pair, an 8x8 signed
   product register (16 bits) and a 32-bit accumulator whose loop holds only
   the adder and its clear mux. Each cluster has one ``lbc_clock_gate``.
 

@@ -61,16 +61,13 @@ module lbc_ahb_slave (
   );
 
   // address decode
-  always_comb begin
-    mapped = 1'b0;
-    if (haddr[15:6] == 10'd0 && haddr[5:2] <= 4'd10) mapped = 1'b1;
-    if (haddr[15:7] == 9'h002) mapped = 1'b1;
-    if (haddr[15:12] == 4'h1) mapped = 1'b1;
-    if (haddr[15:10] == 6'h08) mapped = 1'b1;
-    if (haddr[15:12] == 4'h3) mapped = 1'b1;
-    if (haddr[15:9] == 7'h20) mapped = 1'b1;
-    if (haddr[15:13] == 3'b100) mapped = 1'b1;
-  end
+  assign mapped = (haddr[15:6] == 10'd0 && haddr[5:2] <= 4'd10)
+               || haddr[15:7] == 9'h002
+               || haddr[15:12] == 4'h1
+               || haddr[15:10] == 6'h08
+               || haddr[15:12] == 4'h3
+               || haddr[15:9] == 7'h20
+               || haddr[15:13] == 3'b100;
 
   assign take = hsel && hready && htrans[1] && (state == IDLE || state == ERROR_LAST);
   assign refuse = hsize != 3'd2 || haddr[1:0] != 2'd0 || !mapped || core_reset_seen;

@@ -111,11 +111,7 @@ module lbc_regs (
   assign reg_index = req_addr[5:2];
   assign high_half = req_addr[2];
 
-  always_comb begin
-    read_only = 1'b0;
-    if (space_regs && (reg_index == 4'd0 || reg_index == 4'd2)) read_only = 1'b1;
-    if (space_result || space_tap || space_capture) read_only = 1'b1;
-  end
+  assign read_only = (space_regs && (reg_index == 4'd0 || reg_index == 4'd2)) || space_result || space_tap || space_capture;
 
   assign is_command = space_regs && req_write && reg_index == 4'd1 && req_wdata[4:0] != 5'd0;
   assign is_memory = space_window && !staged;

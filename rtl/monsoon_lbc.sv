@@ -68,18 +68,18 @@ module monsoon_lbc #(
     .rst    (core_rst)
   );
 
-  // The divider stops four core cycles after the core reset, so that the
-  // pattern output flops still see a tx_clk edge with their cleared inputs.
+  // The divider stops six core cycles after the core reset, so that tx_rst
+  // reaches the pattern flops and the align toggle while tx_clk still runs.
   // The delay is even, so tx_clk keeps its phase to the frame counter.
-  logic [3:0] divider_hold;
+  logic [5:0] divider_hold;
 
   always_ff @(posedge core_clk) begin
-    divider_hold <= {divider_hold[2:0], core_rst};
+    divider_hold <= {divider_hold[4:0], core_rst};
   end
 
   lbc_clock_div2 u_tx_div (
     .clk     (core_clk),
-    .rst     (divider_hold[3]),
+    .rst     (divider_hold[5]),
     .clk_div (tx_div)
   );
 

@@ -123,6 +123,14 @@ module monsoon_lbc #(
 
   assign h_rst = !hresetn;
 
+  // hresetn carries the AHB input budget, so the core sees a registered copy
+  // launched on the same hclk edge that clears the request toggle
+  logic host_in_reset;
+
+  always_ff @(posedge h_clk) begin
+    host_in_reset <= h_rst;
+  end
+
   // frame counter
   logic [2:0] frame;
 
@@ -213,7 +221,7 @@ module monsoon_lbc #(
   lbc_regs u_regs (
     .clk             (core_clk),
     .rst             (core_rst),
-    .h_rst           (h_rst),
+    .h_rst           (host_in_reset),
     .req_toggle      (req_toggle),
     .req_addr        (req_addr),
     .req_write       (req_write),

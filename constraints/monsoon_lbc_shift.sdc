@@ -1,0 +1,54 @@
+# times in ps, loads in fF
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# tx_fclk
+# In shift the tx_fclk port carries core_clk through the test mux. It is
+# declared as a forwarded clock, so that it is not timed as data against the
+# clock that it carries.
+create_generated_clock -name tx_fclk_out -source [get_ports core_clk] -divide_by 1 [get_ports tx_fclk]
+set_clock_uncertainty -setup 60 [get_clocks tx_fclk_out]
+set_clock_uncertainty -hold 10 [get_clocks tx_fclk_out]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan shift
+# test_mode is high for scan, so the three clock muxes pass core_clk to every
+# flop and the SRAMs are held disabled.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is high through the whole shift, so every scan flop takes SI and
+# every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# OpenSTA's clock network ignores case analysis, so the functional clock input
+# of each test clock mux is also cut by name, to leave core_clk alone on every
+# register.
+set_disable_timing -from A1 -to Y [get_cells {u_tx_mux.u_select u_rx_mux.u_select u_h_mux.u_select}]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they carry a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# every port, 40% of the period each way
+set outside [at_mean_arrival core_clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -2,7 +2,7 @@ Monsoon-LBC integration
 =======================
 
 Monsoon-LBC is delivered as one flat ASAP7 hard macro, ``monsoon_lbc``, of
-about 124 by 186 um. It sits between the transmit and receive front-ends on
+141.86 by 210.60 um (core 137.54 by 206.28 um). It sits between the transmit and receive front-ends on
 its west edge, the precompensator and the receive corrector on its south
 edge, and the fabric on its east edge. Firmware drives it over AHB-Lite.
 Register and port behaviour is defined in the interface specification, and

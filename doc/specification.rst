@@ -821,28 +821,31 @@ Floorplan
 Area
 ~~~~
 
+The plan estimated 48,000 cells and about 6,800 um2 of cells at the end
+(7,000 scan flops at 0.36 um2 and 41,000 other cells at about 0.09 um2, plus
+about 10% for taps, trees and repair). The first full placement (run record
+r01) measured more, and the core is sized from that run.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Estimate
-   * - scan flops, 7,000 at 0.36 um2
-     - 2,520 um2
-   * - other cells, 41,000 at about 0.09 um2
-     - 3,690 um2
-   * - after synthesis
-     - about 6,200 um2
-   * - after taps, clock trees, hold buffers and repair (about +10%)
-     - about 6,800 um2
+     - Area (um2)
+   * - cells and taps after placement, with scan flops (r01)
+     - 8,944
+   * - clock trees, hold buffers and repair, about +8%
+     - 756
+   * - planned final cell area
+     - 9,700
    * - macros
-     - 5,623 um2
-   * - core at 54% utilization, (6,800 + 5,623) / 0.54
-     - about 23,000 um2
+     - 5,623
+   * - core at 54% utilization, (9,700 + 5,623) / 0.54
+     - 28,376
 
-At 1.5 tall to 1 wide, the core is ``sqrt(23,000 / 1.5)`` = 124 um wide and
-186 um tall, with the west edge as a long side. Utilization counts cells,
-taps and macros over the core area and is measured on the final database.
-The cell figures are to be measured at the first synthesis.
+At 1.5 tall to 1 wide, the core is ``sqrt(28,376 / 1.5)`` = 137.5 um wide and
+206.3 um tall (2,547 sites by 764 rows), with the west edge as a long side.
+Utilization counts cells, taps and macros over the core area and is measured
+on the final database.
 
 Columns
 ~~~~~~~
@@ -864,7 +867,7 @@ sum of its columns.
    * - capture pong regfiles
      - 8.36
    * - correlator clusters and feeders, sequencer below
-     - 30
+     - 44.1
    * - result SRAMs, mirrored
      - 8.36
    * - result channel, with the SRAM registers and the solver
@@ -874,22 +877,21 @@ sum of its columns.
    * - east band, with the AHB slave
      - 15
    * - total
-     - 123.44
+     - 137.54
 
 The height is set by the capture pair, four regfiles high (4 x 33.6 = 134.4
 um), under the pattern block, two SRAMs high (2 x 21.6 = 43.2 um) against the
-north edge. That is 177.6 um of 186, which leaves 8.4 um between the two
+north edge. That is 177.6 um of 206.3, which leaves 28.7 um between the two
 blocks. The pattern SRAMs stand 2 by 2 with pins facing a common 15 um
 channel, so the block is 2 x 16.72 + 15 = 48.4 um wide and reaches from 15 to
 63.4 um, over the west part of the correlator column.
 
-The result SRAMs stand three high (126 um) and the inverse-Gram SRAM and the
-fourth result SRAM two high (84 um) in two facing columns. Their north ends
-stay no higher than the south edge of the pattern block (186 - 43.2 = 142.8
-um), so that the 13.3 um between the pattern block's east side (63.4 um) and
-the result columns (76.7 um) never lies between two macros. The solver sits
-in the result channel and below the shorter column. The tap SRAMs and the
-coefficient writer stand at the south-east, near the coefficient pins.
+The result SRAMs stand three high (126 um), and the fourth result SRAM and
+the inverse-Gram SRAM two high (84 um), in two facing columns against the
+north edge, west of the east band. The solver sits in the result channel and
+below the shorter column, and the correlator fills the strip between the
+SRAM fields. The tap SRAMs and the coefficient writer stand at the
+south-east, near the coefficient pins.
 
 .. code-block:: text
 

@@ -50,9 +50,12 @@ module lbc_coef_writer (
     logic [2:0]  count;
     logic [15:0] stall_count;
     logic        issue;
+    logic        issue_taken;
+    logic        issue_idle;
     logic        push;
     logic        pop;
     logic        stalled;
+    logic        stall_expired;
 
     // The queue covers the three-cycle read latency plus the output entry,
     // and a credit freed by a transfer is reused in the same cycle, so a
@@ -61,7 +64,12 @@ module lbc_coef_writer (
     assign coef_addr[channel] = sent[5:0];
     assign coef_data[channel] = queue[read_pointer];
     assign pop = coef_valid[channel] && coef_ready[channel];
-    assign issue = running && !issued[6] && (credits != 3'd0 || pop);
+
+    // ready arrives late in the cycle, so every next state is formed for
+    // both outcomes of the transfer and ready only selects between them
+    assign issue_taken = running && !issued[6];
+    assign issue_idle = issue_taken && credits != 3'd0;
+    assign issue = pop ? issue_taken : issue_idle;
     assign push = in_flight[2];
     assign tap_ce[channel] = issue;
     assign tap_addr[channel] = issued[5:0];
@@ -85,12 +93,18 @@ module lbc_coef_writer (
         read_pointer <= '0;
         count <= '0;
       end else begin
-        issued <= issued + {6'd0, issue};
-        sent <= sent + {6'd0, pop};
-        credits <= credits - {2'd0, issue} + {2'd0, pop};
         write_pointer <= write_pointer + {1'b0, push};
-        read_pointer <= read_pointer + {1'b0, pop};
-        count <= count + {2'd0, push} - {2'd0, pop};
+        if (pop) begin
+          issued <= issued + {6'd0, issue_taken};
+          sent <= sent + 7'd1;
+          credits <= credits - {2'd0, issue_taken} + 3'd1;
+          read_pointer <= read_pointer + 2'd1;
+          count <= count + {2'd0, push} - 3'd1;
+        end else begin
+          issued <= issued + {6'd0, issue_idle};
+          credits <= credits - {2'd0, issue_idle};
+          count <= count + {2'd0, push};
+        end
       end
     end
 
@@ -102,7 +116,8 @@ module lbc_coef_writer (
 
     // ready timeout
     assign stalled = coef_valid[channel] && !coef_ready[channel];
-    assign channel_stalled[channel] = stalled && ({1'b0, stall_count} + 17'd1 >= {1'b0, timeout});
+    assign stall_expired = {1'b0, stall_count} + 17'd1 >= {1'b0, timeout};
+    assign channel_stalled[channel] = stalled && stall_expired;
 
     always_ff @(posedge clk) begin
       if (rst || !stalled) begin

@@ -56,3 +56,102 @@ $(OUT)/3_place.odb: $(STAMPS)/place.hash
 
 clean-flow:
 	rm -rf $(OUT)
+
+# continuous integration: function, model, placement, early sign-off, targets
+SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+
+.PHONY: ci model-test signoff-function signoff-early
+ci: model-test signoff-function place check-floorplan check-floorplan-bad reset-xcheck signoff-early
+
+model-test:
+	python3 -m pytest -q model
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(OUT)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.odb
+
+# small layout picture for the README, drawn from the latest database given
+PICTURE_DB ?= $(OUT)/3_place.odb
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=doc/images/monsoon_lbc.png \
+	  openroad -no_init -threads 1 -exit scripts/layout_picture.tcl
+
+# floorplan and scan targets on a placed database
+# CHECK_DB names the database and CHECK_STAGE the stage that wrote it, which
+# decides whether stitched scan chains are due (from 4_cts on).
+CHECK_DB ?= $(OUT)/3_place.odb
+CHECK_STAGE ?= 3_place
+CHECK_OUT := build/checks
+CHECK_FLOORPLAN := openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
+BAD_TARGETS := utilization "macro orientation" "pin sides" "signal layers" "scan enable" "scan chains"
+
+.PHONY: check-floorplan check-floorplan-bad reset-xcheck
+
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_FLOORPLAN)
+
+# The bad copy is checked as a 4_cts database and must fail each of BAD_TARGETS.
+check-floorplan-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_OUT)
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(CHECK_OUT)/floorplan_bad.odb \
+	  openroad -no_init -threads 1 -exit tests/cases/floorplan_bad.tcl
+	@CHECK_DB=$(CHECK_OUT)/floorplan_bad.odb CHECK_STAGE=4_cts $(CHECK_FLOORPLAN) \
+	  > $(CHECK_OUT)/floorplan_bad.log 2>&1; status=$$?; \
+	cat $(CHECK_OUT)/floorplan_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-bad: FAIL, the bad database passed"; exit 1; fi; \
+	for target in $(BAD_TARGETS); do \
+	  if ! grep -q "^$$target .*FAIL$$" $(CHECK_OUT)/floorplan_bad.log; then \
+	    echo "check-floorplan-bad: FAIL, no FAIL line for $$target"; exit 1; \
+	  fi; \
+	done; \
+	echo "check-floorplan-bad: PASS, the bad database fails $(BAD_TARGETS)"
+
+# four-state reset simulation
+# Icarus has no concurrent assertions, so -gno-assertions leaves them out. The
+# kit models are read as libraries, so only the cells that the RTL
+# instantiates are compiled.
+RESET_XCHECK_OUT := build/reset_xcheck
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+reset-xcheck:
+	@mkdir -p $(RESET_XCHECK_OUT)
+	iverilog -g2012 -gno-assertions -s reset_xcheck_tb -o $(RESET_XCHECK_OUT)/reset_xcheck.vvp \
+	  tests/reset_xcheck/reset_xcheck_tb.sv -c $(RTL_LIST) tb/macros/*.v \
+	  $(addprefix -l ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v))
+	vvp -N $(RESET_XCHECK_OUT)/reset_xcheck.vvp
+
+# clock tree, routing and final views
+.PHONY: cts route final
+CLOSURE := flow/lib/corners.tcl flow/lib/clock_tree.tcl flow/lib/report.tcl
+CELL_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds
+
+$(STAMPS)/cts.hash: $(OUT)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/$(BLOCK)/cts.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
+
+$(STAMPS)/route.hash: $(OUT)/4_cts.odb FORCE
+	@$(STAMP) $@ $< flow/$(BLOCK)/route.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
+
+$(STAMPS)/final.hash: $(OUT)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/$(BLOCK)/finish.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
+
+$(OUT)/4_cts.odb: $(STAMPS)/cts.hash
+	@$(RUN) 4_cts $(OUT) $(OPENROAD) flow/$(BLOCK)/cts.tcl
+
+$(OUT)/5_route.odb: $(STAMPS)/route.hash
+	@QT_QPA_PLATFORM=offscreen $(RUN) 5_route $(OUT) $(OPENROAD) flow/$(BLOCK)/route.tcl
+
+$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.lyt &: $(STAMPS)/final.hash
+	@$(RUN) 6_final $(OUT) $(OPENROAD) flow/$(BLOCK)/finish.tcl
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+$(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
+	@GDS_ALLOW_EMPTY='fake.*' $(RUN) 6_gds $(OUT) klayout -zz -rd design_name=$(BLOCK) \
+	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$@ -rd tech_file=$(OUT)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py

@@ -80,20 +80,28 @@ module lbc_ahb_slave (
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
-          if (take) begin
-            state <= refuse ? ERROR_FIRST : DATA;
+          if (take && refuse) begin
+            state <= ERROR_FIRST;
+          end else if (take) begin
+            state <= DATA;
           end else begin
             state <= IDLE;
           end
         end
         DATA: begin
-          state <= core_reset_seen ? ERROR_FIRST : WAIT;
+          if (core_reset_seen) begin
+            state <= ERROR_FIRST;
+          end else begin
+            state <= WAIT;
+          end
         end
         WAIT: begin
           if (core_reset_seen) begin
             state <= ERROR_FIRST;
+          end else if (answered && ack_error) begin
+            state <= ERROR_FIRST;
           end else if (answered) begin
-            state <= ack_error ? ERROR_FIRST : IDLE;
+            state <= IDLE;
           end
         end
         ERROR_FIRST: begin

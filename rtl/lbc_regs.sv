@@ -102,6 +102,10 @@ module lbc_regs (
 
   assign space_regs = req_addr[15:12] == 4'h0 && !req_addr[8];
   assign space_weight = req_addr[15:12] == 4'h0 && req_addr[8];
+
+  logic [17:0] weight_word;
+
+  assign weight_word = weight[req_addr[6:2]];
   assign space_pattern = req_addr[15:12] == 4'h1;
   assign space_gram = req_addr[15:12] == 4'h2;
   assign space_result = req_addr[15:12] == 4'h3;
@@ -322,16 +326,21 @@ module lbc_regs (
       default: reg_data = 32'd0;
     endcase
     if (space_weight) begin
-      reg_data = {{14{weight[req_addr[6:2]][17]}}, weight[req_addr[6:2]]};
+      reg_data = {{14{weight_word[17]}}, weight_word};
     end
   end
 
   // memory windows
-  logic [63:0] wide_data;
-  logic [1:0]  capture_lane;
+  logic [63:0]      wide_data;
+  logic [1:0]       capture_lane;
+  logic [1:0][63:0] capture_pair;
+  logic [27:0]      tap_word;
+  logic [1:0]       capture_select;
 
   assign capture_lane = req_addr[12:11];
-  assign wide_data = space_pattern ? pattern_rdata[req_addr[11:10]] : capture_rdata[capture_lane][req_addr[10]];
+  assign capture_pair = capture_rdata[capture_lane];
+  assign wide_data = space_pattern ? pattern_rdata[req_addr[11:10]] : capture_pair[req_addr[10]];
+  assign tap_word = tap_rdata[req_addr[8]];
 
   always_comb begin
     if (space_gram) begin
@@ -339,7 +348,7 @@ module lbc_regs (
     end else if (space_result) begin
       window_data = result_rdata[req_addr[11:10]];
     end else if (space_tap) begin
-      window_data = {{4{tap_rdata[req_addr[8]][27]}}, tap_rdata[req_addr[8]]};
+      window_data = {{4{tap_word[27]}}, tap_word};
     end else if (high_half) begin
       window_data = wide_data[63:32];
     end else begin
@@ -356,7 +365,12 @@ module lbc_regs (
     win_gram_ce = window_go && space_gram;
     win_result_ce[req_addr[11:10]] = window_go && space_result;
     win_tap_ce[req_addr[8]] = window_go && space_tap;
-    win_capture_ce[capture_lane][req_addr[10]] = window_go && space_capture;
+    win_capture_ce[capture_lane] = capture_select;
+  end
+
+  always_comb begin
+    capture_select = '0;
+    capture_select[req_addr[10]] = window_go && space_capture;
   end
 
   assign win_we = req_write;

@@ -23,8 +23,8 @@ set site_width 0.054
 set row_height 0.27
 set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
 set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
 set margin 2.16
+set core_height [expr {round((($core_width + 2 * $margin) * $aspect - 2 * $margin) / $row_height) * $row_height}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -100,6 +100,17 @@ set min_channel 14.0
 foreach gap [narrow_gaps $min_channel] {
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$gap]
   $blockage setSoft
+}
+
+# macro keep-outs
+# A 2 um halo, as the taps use, is blocked for placement so that no cell sits
+# against a macro's pins.
+set halo [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach inst [macros] {
+  $inst setHalo $halo $halo $halo $halo
+  set box [$inst getBBox]
+  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # capture pins, each lane beside its pair of buffers

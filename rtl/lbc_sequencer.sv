@@ -105,6 +105,22 @@ module lbc_sequencer (
     align_seen <= align_sync;
   end
 
+  // The writer's ending depends on the coefficient ready inputs, which arrive
+  // late in the cycle, so it is registered before it stops the other units.
+  // The writer drops valid on its own in the cycle after a timeout.
+  logic writer_timeout_seen;
+  logic writer_done_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writer_timeout_seen <= 1'b0;
+      writer_done_seen <= 1'b0;
+    end else begin
+      writer_timeout_seen <= writer_timeout;
+      writer_done_seen <= writer_done;
+    end
+  end
+
   // end of a calibration
   logic       start_ok;
   logic       capture_ok;
@@ -128,9 +144,9 @@ module lbc_sequencer (
       stop_outcome = OUTCOME_CAPTURE_GAP;
     end else if (state == CAPTURE && !capture_done && {1'b0, timer} + 21'd1 >= {1'b0, capture_timeout}) begin
       stop_outcome = OUTCOME_CAPTURE_TIMEOUT;
-    end else if (state == WRITE && writer_timeout) begin
+    end else if (state == WRITE && writer_timeout_seen) begin
       stop_outcome = OUTCOME_COEF_TIMEOUT;
-    end else if (state == WRITE && writer_done) begin
+    end else if (state == WRITE && writer_done_seen) begin
       stop_outcome = OUTCOME_OK;
     end else begin
       stop = 1'b0;

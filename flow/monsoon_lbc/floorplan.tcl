@@ -107,7 +107,7 @@ foreach gap [narrow_gaps $min_channel] {
 # against a macro's pins.
 set halo [expr {round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 foreach inst [macros] {
-  $inst setHalo $halo $halo $halo $halo
+  $inst setHalo $halo $halo $halo $halo 0
   set box [$inst getBBox]
   odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]

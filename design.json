@@ -79,7 +79,10 @@
       "+test=resets +seed=3",
       "+test=errors +seed=1",
       "+test=latency +seed=1",
-      "+test=latency +seed=2"
+      "+test=latency +seed=2",
+      "+test=fullscale +seed=2",
+      "+test=recovery +seed=1",
+      "+test=testmode +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

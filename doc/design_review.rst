@@ -54,8 +54,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - low
      - CORR_SHIFT and VEC_SHIFT with saturation.
      - ``test_full_scale_pattern_saturates_where_the_formulas_say``,
-       ``test_worst_case_magnitudes_fit_48_bits``, and a full-scale bench run is
-       not yet written
+       ``test_worst_case_magnitudes_fit_48_bits``, and bench run
+       test=fullscale (24-bit clamp and saturated taps)
    * - L1
      - ``rx_rst_n`` during C1 cleared the done toggle, so the core took C1 as
        done with 40 of 128 words written. ``core_rst_n`` during an AHB
@@ -70,8 +70,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - high
      - A reset synchronizer on tx_clk released after the divider restarts,
        and the reset ORed into every clock-gate enable.
-     - bench run test=resets (from a random state), and the four-state reset
-       check is not yet written
+     - bench run test=resets (from a random state), and make reset-xcheck
+       (four-state simulation)
    * - L3
      - A synchronizer on ``hresetn`` held the slave in reset for two edges
        after AMBA's release, and the first transfer completed with OKAY and
@@ -100,7 +100,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - high
      - One capture pair four high under the pattern block, and the width
        derived as the sum of its columns (123.44 um).
-     - floorplan check in CI, not yet written, and the first placed run, not yet run
+     - make check-floorplan (macro arrangement and channels), and placed runs
+       r01 and r02
    * - B2
      - A scan-flop divider (87 to 116 ps) and the test mux (50 ps) put
        tx_fclk at 403 to 445 ps against 420, and the core tree below the taps
@@ -116,7 +117,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - medium
      - The core sized for 6,800 um2 of final cells (124 by 186 um), and
        utilization measured on the final database.
-     - utilization figure of each placed run, not yet written
+     - runs r01 and r02 (the core was resized from r01's placed area), and the
+       utilization line of make check-floorplan
    * - B4
      - Three clusters need 11 passes a phase and miss 42,000 cycles.
      - medium
@@ -138,7 +140,9 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        pattern and receive counter kept running, LAG_BASE measured once per
        alignment.
      - bench run test=workload (the capture starts where the earlier
-       calibrations predicted)
+       calibrations predicted), bench run test=fullscale (a second
+       calibration after one ALIGN starts at the same pattern sample), and
+       ``test_phases_captured_on_one_beat_peak_at_one_lag``
    * - R2
      - With one weight per phase, an LO step of 90 degrees gives the XI to
        XI pair a cosine and the XQ to XI pair a sine, so no weight set adds
@@ -175,7 +179,9 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - Toggles cross with two stages more than the reset level, and the
        minimum reset lengths include the added stages.
      - bench run test=resets (each reset swept across the cycles of the AHB
-       and capture handshakes)
+       and capture handshakes). The bench sees only the ports and the RTL has
+       no crossing delays, so a run with randomized crossing delays is not
+       yet written.
    * - R6
      - A reset synchronizer that drove the synchronous resets and clock-gate
        enables directly asserted them at any point of the cycle. Part of a
@@ -184,5 +190,5 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - medium
      - Two plain flops after every reset synchronizer, and all synchronous
        resets, clock-gate enables and the divider driven from the last one.
-     - reset paths timed in the sign-off timing runs, not yet run, and bench run
-       test=resets (all resets from a random state)
+     - reset paths timed in the sign-off timing runs, not yet run, bench run
+       test=resets (all resets from a random state), and make reset-xcheck

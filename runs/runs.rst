@@ -37,3 +37,13 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 8,980
      - 51.5%
+   * - r03
+     - f615774
+     - detailed placement
+     - +45.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,968
+     - 50.9%

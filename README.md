@@ -9,7 +9,7 @@ that it sends to the precompensator and the receive corrector. It has 19
 SRAMs, four clocks (core_clk, the forwarded tx_fclk, rx_fclk and hclk) and
 two modes (func and scan shift).
 
-![Placed layout, run r02](doc/images/monsoon_lbc.png)
+![Placed layout, run r03](doc/images/monsoon_lbc.png)
 
 The design is not signed off. The RTL is not frozen, and the flow has been
 run through detailed placement only.
@@ -18,10 +18,10 @@ run through detailed placement only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS after placement, before repair | WNS no worse than -50 ps | -42.6 ps | r02, commit 1ad7dc1 |
-| four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload, commit 1ad7dc1 |
-| utilization (cells, taps and macros over the core) | 54% | 51.5% after placement | r02 |
-| SLVT share of standard cells | at most 35% | 0% after placement | r02 |
+| core_clk setup at SS after placement, before repair | WNS no worse than -50 ps | +45.8 ps | r03, commit f615774 |
+| four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload, commit f615774 |
+| utilization (cells, taps and macros over the core) | 54% | 50.9% after placement | r03 |
+| SLVT share of standard cells | at most 35% | 0% after placement | r03 |
 | core_clk insertion from the corner pin | 350 ps at SS | not measured, no clock tree yet | |
 | core_clk skew | 80 ps at SS | not measured | |
 | tx_fclk insertion through the divider | 420 ps | not measured | |

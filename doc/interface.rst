@@ -483,8 +483,20 @@ coefficient channels drop ``valid``. CTRL.ABORT while not BUSY is ignored.
 If a capture was outstanding when the calibration ended, the block cancels
 it and sets STATUS.CANCEL_PENDING until the capture logic confirms the cancel
 or is seen in reset. A capture that was cancelled never completes a later
-calibration's capture. Contents of the result, tap and capture windows are
-undefined after a calibration that ended in error.
+calibration's capture. After a calibration that ended in error, a capture
+buffer holds every beat of its window that was sampled at the pins before
+the capture ended, and the contents of the result and tap windows are
+undefined.
+
+LAG_BASE is taken at START. The other registers are read while the
+calibration runs, so firmware must not change CAPTURE_BEAT, SETTLE, the
+timeouts, SCALE or the weights while STATUS.BUSY is 1. The results of a
+calibration during which one of them changed are undefined.
+
+No reset clears the memories. After ``core_rst_n`` the contents of every
+memory are undefined, and firmware loads the pattern and the inverse Gram
+matrix again. ``rx_rst_n`` and ``hresetn`` leave the pattern, Gram, result and
+tap memories unchanged.
 
 Correlation
 -----------
@@ -528,6 +540,13 @@ Transmit taps of lane ``L`` go to transmit tap word ``16*L + a`` and the
 ``coef_tx`` channel, receive taps to receive tap word ``16*L + a`` and the
 ``coef_rx`` channel. Tap windows return the 28-bit tap sign-extended to 32
 bits.
+
+Firmware places the main response at lag MAIN_TAP by its choice of LAG_BASE:
+with a loop delay of ``D`` samples from pattern beat 0 to the pins, measured
+together with the receive beat counter's alignment offset ``A`` and the
+capture start CAPTURE_BEAT, LAG_BASE = ``(D - 4*(CAPTURE_BEAT + A) -
+MAIN_TAP) mod 1024``. In practice the peak lag is found from the results of
+one calibration after each alignment, as the integration notes describe.
 
 The convention puts every response shared by all lanes of a polarization on
 the receive side. The transmit responses carry only what differs between

@@ -46,5 +46,10 @@ over the plan's 6,800 um2 estimate. The core is now sized from this run: the
 placed 8,944 um2, grown by about 8% for the clock trees and repair, gives a
 planned 9,700 um2 of cells and (9,700 + 5,623) / 0.54 = 28,376 um2 of core.
 
+CLUSTERS stays at 4. Four clusters already count 61,509 cells against the
+plan's 48,000, and a correlator synthesized alone grows from 26,584 cells at
+4 clusters to 33,332 at 5, so 5 would move the count further from the plan.
+Three clusters would miss the 42,000-cycle goal.
+
 Not run: clock tree, routing, hold, the FF corner and the shift mode's
 timing.

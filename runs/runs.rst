@@ -47,3 +47,23 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 8,968
      - 50.9%
+   * - r04
+     - working copy after 87d8ff2
+     - detailed route, stopped (DRT-0206)
+     - -1.9 (after global route)
+     - -1.9
+     - +6.9 ps at FF
+     - 0
+     - 9,718 after the first pass
+     - 9,444
+     - 52.6%
+   * - r05
+     - RTL of f615774, floorplan of the commit that adds this record
+     - detailed placement
+     - +82.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,964
+     - 51.4%

@@ -22,9 +22,13 @@ foreach inst [macros] {
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set margin 2.16
-set core_height [expr {round((($core_width + 2 * $margin) * $aspect - 2 * $margin) / $row_height) * $row_height}]
+
+# Macros flush with the north edge keep their M4 pins on track only if the
+# core height is a whole number of 2.16 um steps (8 rows, 45 M4 pitches).
+set height_step 2.16
+set core_height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
+set core_width [expr {round((($core_height + 2 * $margin) / $aspect - 2 * $margin) / $site_width) * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]

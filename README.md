@@ -9,21 +9,23 @@ that it sends to the precompensator and the receive corrector. It has 19
 SRAMs, four clocks (core_clk, the forwarded tx_fclk, rx_fclk and hclk) and
 two modes (func and scan shift).
 
-![Placed layout, run r03](doc/images/monsoon_lbc.png)
+![Placed layout, run r05](doc/images/monsoon_lbc.png)
 
-The design is not signed off. The RTL is not frozen, and the flow has been
-run through detailed placement only.
+The design is not signed off. The RTL is not frozen. The committed flow has
+been run through detailed placement; a first clock tree and routing attempt
+(run r04) stopped in detailed routing, and its cause is fixed in the
+floorplan but not yet rerun.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS after placement, before repair | WNS no worse than -50 ps | +45.8 ps | r03, commit f615774 |
+| core_clk setup at SS after placement, before repair | WNS no worse than -50 ps | +82.2 ps | r05 |
 | four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload, commit f615774 |
-| utilization (cells, taps and macros over the core) | 54% | 50.9% after placement | r03 |
-| SLVT share of standard cells | at most 35% | 0% after placement | r03 |
-| core_clk insertion from the corner pin | 350 ps at SS | not measured, no clock tree yet | |
-| core_clk skew | 80 ps at SS | not measured | |
+| utilization (cells, taps and macros over the core) | 54% | 51.4% after placement | r05 |
+| SLVT share of standard cells | at most 35% | 0% after placement; 2.1% after the clock tree and repair | r03; r04, working copy |
+| core_clk insertion from the corner pin | 350 ps at SS | 328.8 ps, from the clock stage's report | r04, working copy |
+| core_clk skew | 80 ps at SS | 96 ps over the quadrant subtrees, from the clock stage's report | r04, working copy |
 | tx_fclk insertion through the divider | 420 ps | not measured | |
 | pattern pins of one lane | within 40 ps | not measured | |
 | capture sampling offset | 20 ps in a lane, 60 ps over all | not measured | |

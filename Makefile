@@ -151,7 +151,10 @@ $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.lyt &: $(S
 	@$(RUN) 6_final $(OUT) $(OPENROAD) flow/$(BLOCK)/finish.tcl
 
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+# The merge writes its file even when it fails, so the GDS is renamed into
+# place only after a clean merge.
 $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 	@GDS_ALLOW_EMPTY='fake.*' $(RUN) 6_gds $(OUT) klayout -zz -rd design_name=$(BLOCK) \
 	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
-	  -rd out_file=$@ -rd tech_file=$(OUT)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py
+	  -rd out_file=$(OUT)/6_final.tmp.gds -rd tech_file=$(OUT)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py
+	@mv $(OUT)/6_final.tmp.gds $@

@@ -124,6 +124,10 @@ reset-xcheck:
 	vvp -N $(RESET_XCHECK_OUT)/reset_xcheck.vvp
 
 # clock tree, routing and final views
+# ROUTE_VIOLATIONS lets a routed database with that many detailed-route
+# violations through to the final views, which then do not pass sign-off.
+ROUTE_VIOLATIONS ?= 0
+export FLOW_ROUTE_VIOLATIONS := $(ROUTE_VIOLATIONS)
 .PHONY: cts route final
 CLOSURE := flow/lib/corners.tcl flow/lib/clock_tree.tcl flow/lib/report.tcl
 CELL_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)

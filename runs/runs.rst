@@ -67,3 +67,13 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 8,964
      - 51.4%
+   * - r06
+     - 0f9a655 and ROUTE_VIOLATIONS
+     - GDS, 6 route violations
+     - +75.2
+     - 0
+     - +8.2 ps at FF
+     - 0
+     - 6
+     - 71,629 cells
+     - 53.1%

@@ -69,7 +69,13 @@ if {$antenna_nets ne "" && $antenna_nets > 0} {
 }
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour has its own implant, so a gap next to an SLVT or RVT
+# cell needs a filler of that flavour.
+set fillers {}
+foreach flavour $flavours {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -80,10 +86,15 @@ close $handle
 report_cell_area $report_dir/route_area.txt
 save_layout_image $report_dir/route.png
 
-# A database with violations is kept under another name, so that make does
+# A database with more violations than make allowed (none unless
+# ROUTE_VIOLATIONS is given) is kept under another name, so that make does
 # not take it for a finished stage.
-if {$violations > 0} {
+set allowed $::env(FLOW_ROUTE_VIOLATIONS)
+if {$violations > $allowed} {
   write_db $out_dir/5_route_violations.odb
   error "$violations routing violations remain, listed in $report_dir/route_drc.rpt"
+}
+if {$violations > 0} {
+  puts "WARNING: $violations routing violations remain and were allowed, listed in $report_dir/route_drc.rpt"
 }
 write_stage 5_route

@@ -67,7 +67,7 @@ model-test:
 	python3 -m pytest -q model
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.odb
@@ -162,3 +162,6 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd out_file=$(OUT)/6_final.tmp.gds -rd tech_file=$(OUT)/6_final.lyt -r $(FLOW_HOME)/util/def2stream.py
 	@mv $(OUT)/6_final.tmp.gds $@
+
+# checks and views that run on the final database
+include $(wildcard mk/*.mk)

@@ -2,10 +2,13 @@ include = "signoff/monsoon_lbc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/monsoon_lbc"
+
 [files]
-synth = "build/monsoon_lbc/1_synth.v"
-odb = "build/monsoon_lbc/6_final.odb"
-gds = "build/monsoon_lbc/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +39,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain stitching are added by the flow after synthesis; the RTL ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"

@@ -43,6 +43,10 @@ puts [format "core %.3f x %.3f um, macros %.1f um2" $core_width $core_height $ma
 set band 15.0
 set channel 15.0
 
+# Macros stacked flush put a pin one M4 pitch above the lower macro's
+# obstruction, which breaks M4 spacing. Stacks keep a gap of ten M4 pitches.
+set stack_gap 0.48
+
 # capture buffers, ping west and pong east of a shared channel, lanes from the south
 foreach lane {0 1 2 3} {
   foreach buffer {0 1} {
@@ -50,10 +54,10 @@ foreach lane {0 1 2 3} {
     set width [microns [[$inst getMaster] getWidth]]
     set height [microns [[$inst getMaster] getHeight]]
     set x [expr {$core_x0 + $band + $buffer * ($width + $channel)}]
-    place_macro_at $inst $x [expr {$core_y0 + $lane * $height}] [expr {$buffer ? "R0" : "MY"}]
+    place_macro_at $inst $x [expr {$core_y0 + $lane * ($height + $stack_gap)}] [expr {$buffer ? "R0" : "MY"}]
   }
 }
-set capture_top [expr {$core_y0 + 4 * $height}]
+set capture_top [expr {$core_y0 + 4 * $height + 3 * $stack_gap}]
 set capture_east [expr {$x + $width}]
 
 # pattern SRAMs, two by two against the north edge, pins facing their channel
@@ -65,7 +69,7 @@ foreach lane {0 1 2 3} {
   set column [expr {$lane % 2}]
   set row [expr {$lane / 2}]
   set x [expr {$core_x0 + $band + $column * ($width + $pattern_channel)}]
-  set y [expr {$core_y1 - (2 - $row) * $height}]
+  set y [expr {$core_y1 - (2 - $row) * $height - (1 - $row) * $stack_gap}]
   place_macro_at $inst $x $y [expr {$column ? "R0" : "MY"}]
 }
 
@@ -85,7 +89,7 @@ foreach column {west east} orient {MY R0} {
     set height [microns [[$inst getMaster] getHeight]]
     set x [expr {$core_x1 - $band - $width - ($column eq "west" ? $width + $channel : 0)}]
     incr row
-    place_macro_at $inst $x [expr {$core_y1 - $row * $height}] $orient
+    place_macro_at $inst $x [expr {$core_y1 - $row * $height - ($row - 1) * $stack_gap}] $orient
   }
 }
 
@@ -94,7 +98,7 @@ foreach kind {0 1} {
   set inst [find_macro fakeram7_64x28 "^g_tap\\\[$kind\\\]\\.u_tap_ram\\."]
   set tap_width [microns [[$inst getMaster] getWidth]]
   set height [microns [[$inst getMaster] getHeight]]
-  place_macro_at $inst [expr {$core_x1 - $band - $tap_width}] [expr {$core_y0 + $kind * $height}] R0
+  place_macro_at $inst [expr {$core_x1 - $band - $tap_width}] [expr {$core_y0 + $kind * ($height + $stack_gap)}] R0
 }
 set tap_west [expr {$core_x1 - $band - $tap_width}]
 

@@ -3,12 +3,17 @@ source flow/lib/load.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
+source flow/lib/scan.tcl
 set_thread_count $threads
 
 load_stage 3_place_global slow
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use [concat $dont_use $slvt_cells]
+
+# scan chains
+# Chains follow the global placement in stripes of 16 rows.
+stitch_scan_chains 8 DLLx1_ASAP7_75t_L BUFx4_ASAP7_75t_L 4.32 $out_dir/scan_chains.txt
 
 estimate_parasitics -placement
 repair_design

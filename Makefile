@@ -40,7 +40,7 @@ $(STAMPS)/place_global.hash: $(OUT)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/$(BLOCK)/place_global.tcl $(SETUP) $(LIBRARY) $(FUNC_SDC)
 
 $(STAMPS)/place.hash: $(OUT)/3_place_global.odb FORCE
-	@$(STAMP) $@ $< flow/$(BLOCK)/place_detail.tcl flow/lib/report.tcl $(SETUP) $(LIBRARY) $(FUNC_SDC)
+	@$(STAMP) $@ $< flow/$(BLOCK)/place_detail.tcl flow/lib/report.tcl flow/lib/scan.tcl $(SETUP) $(LIBRARY) $(FUNC_SDC)
 
 $(OUT)/1_synth.v: $(STAMPS)/synth.hash
 	@$(RUN) 1_synth $(OUT) yosys -c flow/synth.tcl
@@ -165,3 +165,18 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 
 # checks and views that run on the final database
 include $(wildcard mk/*.mk)
+
+# whole sign-off
+# Every level is rebuilt as needed, then the project's own checks run on the
+# final database and the sign-off command judges it. Each step runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(OUT)/6_final.odb CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

@@ -52,3 +52,26 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# resets
+# core_rst_n and rx_rst_n are held deasserted through the shift. They assert
+# asynchronously and are released through lbc_reset_sync, as in functional
+# mode, so no hold or removal check applies.
+set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
+
+# D inputs in shift
+# scan_en selects SI at every scan flop, but the kit's scan flops have no hold
+# arc conditioned on SE, so D is still checked. In shift every flop runs on
+# core_clk through its own tree, so the D inputs that take data from another
+# functional clock are cut for hold: the capture inputs, and the paths from
+# each crossing's source register to D pins. Their paths into SI stay timed.
+set_false_path -hold -from [get_ports {cap_*}]
+set crossing_sources [get_cells {
+  u_ahb_slave.req_toggle* u_ahb_slave.req_addr* u_ahb_slave.req_wdata* u_ahb_slave.req_write*
+  u_capture_ctrl.align_ack_toggle* u_capture_ctrl.cap_done_toggle* u_capture_ctrl.cap_done_status*
+  u_capture_ctrl.rx_in_reset* u_pattern_ctrl.align_toggle*
+  u_regs.ack_toggle* u_regs.ack_error* u_regs.ack_rdata* u_regs.irq$*
+  u_sequencer.cap_cancel_toggle* u_sequencer.cap_req_toggle* u_sequencer.cap_req_buffer* u_sequencer.cap_req_beat*
+  host_in_reset* u_core_reset.stage?1?*
+}]
+set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]

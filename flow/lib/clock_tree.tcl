@@ -30,12 +30,13 @@ proc detach_macro_clocks {pins} {
   return $detached
 }
 
-# A buffer placed at x, y (microns) between the input net and a new net of
-# its own name, which is returned.
+# A buffer placed at x, y (microns) between the input net and a new net,
+# which is returned. The net takes the suffix _out, because Verilog readers
+# refuse a net and a cell of the same name.
 proc add_clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -120,7 +121,10 @@ proc net_latency {net clock} {
 }
 
 # Each macro clock pin goes back onto the buffered tree of the net that it
-# left, through a buffer of its own beside the pin. The buffer's input is
+# left, through a buffer of its own beside the pin. Only nets that the tree
+# builder made are candidates. The hand-built trunk and taps lie above every
+# register's subtree, and an SRAM hung there in run r06 arrived up to 140 ps
+# ahead of the latest registers, against a skew target of 80 ps. The buffer's input is
 # the tree net whose latency, plus the buffer's delay, comes closest to the
 # mean latency of the macro's input registers less the lead. Every latency
 # is measured on the tree as built, before any buffer is added.
@@ -157,7 +161,7 @@ proc hang_macro_clocks {detached clock_of_net lead buffer_delay max_distance mas
     set best_error ""
     foreach net [buffered_tree_nets $root] {
       set driver [net_driver $net]
-      if {$driver eq "NULL"} continue
+      if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} continue
       lassign [iterm_location $driver] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $max_distance} continue
       if {![dict exists $cache $net]} {
@@ -213,7 +217,7 @@ proc hang_macro_clocks {detached clock_of_net lead buffer_delay max_distance mas
     set best_error ""
     foreach candidate [buffered_tree_nets $root] {
       set driver [net_driver $candidate]
-      if {$driver eq "NULL" || [string match macro_clock_* [[$driver getInst] getName]]} continue
+      if {$driver eq "NULL" || [regexp {^(macro_)?clock_} [[$driver getInst] getName]]} continue
       lassign [iterm_location $driver] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$distance > $max_distance} continue

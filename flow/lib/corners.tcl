@@ -112,3 +112,23 @@ proc report_cell_area {file} {
   puts $handle [format "cells %d, of which SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
   close $handle
 }
+
+# Hold is repaired with scan_en free, so that the shift paths from each scan
+# flop into the next one's SI are repaired too. The enable's own paths never
+# switch during capture or shift, so they are cut for the repair.
+proc repair_hold_with_shift {margin} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -max_utilization 75
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# test_mode and scan_en are constant in both modes, which hides their loads
+# from repair. They are released for design repair, so that both nets get a
+# buffer tree within the slew limit.
+proc repair_design_with_test_ports {} {
+  set ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $ports
+  repair_design
+  set_case_analysis 0 $ports
+}

@@ -123,6 +123,30 @@ proc scan_output_net {inst pin} {
   return $net
 }
 
+# A synchronizer's first stage is a flop of its stage register whose D does
+# not come from that register. A multi-bit synchronizer has one per bit.
+proc scan_first_stage {inst} {
+  if {![regexp {^(.*_sync)\.stage\[} [plain_name $inst] -> scope]} {
+    return 0
+  }
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return [expr {[string first "$scope.stage\[" [plain_name $driver]] != 0}]
+  }
+  return 1
+}
+
 # Moves an input pin from its net to another, and removes a tie cell that
 # is left driving nothing.
 proc scan_reconnect {iterm net} {
@@ -189,7 +213,7 @@ proc stitch_scan_chains {chains latch_cell buffer_cell stripe report} {
     # the last flop must not be a synchronizer's first stage
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {
-      if {![regexp {_sync\.stage\[0\]} [plain_name [lindex $members $index]]]} break
+      if {![scan_first_stage [lindex $members $index]]} break
     }
     if {$index != $last} {
       set moved [lindex $members $index]
@@ -237,7 +261,7 @@ proc stitch_scan_chains {chains latch_cell buffer_cell stripe report} {
       }
       odb::dbNet_destroy $old
     }
-    puts $handle "chain $chain flops [llength $members] latches $latches inversions 0"
+    puts $handle "chain $chain flops [llength $members] latches $latches inversions [expr {[llength $members] % 2}]"
     puts $handle [join $lines \n]
   }
   close $handle

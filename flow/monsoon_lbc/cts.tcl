@@ -17,6 +17,13 @@ set block [ord::get_db_block]
 # clock wrapper cells
 puts "clock wrappers: [swap_flavour R L] cells moved to LVT"
 
+# clock port buffers
+# buffer_ports leaves clock inputs alone, so the two clocks that enter
+# through a test mux get theirs here, ahead of the tree.
+foreach port {rx_fclk hclk} {
+  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_SL -buffer_name ${port}_port_buffer
+}
+
 # macro clocks
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of their registers, so they are taken off and hung on the register
@@ -246,17 +253,12 @@ report_corner_slacks $report_dir/cts_tree_slack.txt
 
 # repair at both corners
 keep_capture_paths
-# scan_en is held at 0 in functional mode, which hides its 8,861 loads from
-# repair. It is released for the design repair alone, so that the enable gets
-# a buffer tree for shift.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_with_test_ports
 # Setup is repaired with 40 ps to spare, which is what global routing took
 # from the placement estimate, because repair on global-route parasitics
 # runs an order of magnitude slower.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_hold_with_shift 10
 detailed_placement
 optimize_mirroring
 global_connect

@@ -30,9 +30,9 @@ estimate_parasitics -global_routing
 report_corner_slacks $report_dir/route_global_slack.txt
 # Each move here reroutes its nets, so only the worst path is worked on and
 # the tree stage's setup margin is expected to have done the rest.
-repair_design
+repair_design_with_test_ports
 repair_timing -setup -repair_tns 0 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_hold_with_shift 10
 global_route -start_incremental
 detailed_placement
 global_connect

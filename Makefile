@@ -128,13 +128,20 @@ reset-xcheck:
 # violations through to the final views, which then do not pass sign-off.
 ROUTE_VIOLATIONS ?= 0
 export FLOW_ROUTE_VIOLATIONS := $(ROUTE_VIOLATIONS)
-.PHONY: cts route final
+.PHONY: cts route eco final
 CLOSURE := flow/lib/corners.tcl flow/lib/clock_tree.tcl flow/lib/report.tcl
 CELL_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
-final: $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds
+eco: $(OUT)/5_eco.odb
+final: # The ECO repairs what the routed parasitics show, in a session of its own,
+# because extraction drops the router's patches from the database in memory.
+$(OUT)/5_eco.odb: $(STAMPS)/eco.hash
+	@$(RUN) 5_eco_extract $(OUT) $(OPENROAD) flow/$(BLOCK)/eco_extract.tcl
+	@$(RUN) 5_eco $(OUT) $(OPENROAD) flow/$(BLOCK)/eco.tcl
+
+$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds
 
 $(STAMPS)/cts.hash: $(OUT)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/$(BLOCK)/cts.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
@@ -142,7 +149,10 @@ $(STAMPS)/cts.hash: $(OUT)/3_place.odb FORCE
 $(STAMPS)/route.hash: $(OUT)/4_cts.odb FORCE
 	@$(STAMP) $@ $< flow/$(BLOCK)/route.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
 
-$(STAMPS)/final.hash: $(OUT)/5_route.odb FORCE
+$(STAMPS)/eco.hash: $(OUT)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/$(BLOCK)/eco_extract.tcl flow/$(BLOCK)/eco.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
+
+$(STAMPS)/final.hash: $(OUT)/5_eco.odb FORCE
 	@$(STAMP) $@ $< flow/$(BLOCK)/finish.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
 
 $(OUT)/4_cts.odb: $(STAMPS)/cts.hash

@@ -56,16 +56,18 @@ set_output_delay {*}$outside -min 0 $outputs
 # resets
 # core_rst_n and rx_rst_n are held deasserted through the shift. They assert
 # asynchronously and are released through lbc_reset_sync, as in functional
-# mode, so no hold or removal check applies.
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
+# mode, so their delay is bounded to what the port budget leaves of the
+# period and no hold or removal check applies.
+set shift_resets [get_ports {core_rst_n rx_rst_n}]
+set_max_delay 6000 -ignore_clock_latency -from $shift_resets
+set_false_path -hold -from $shift_resets
 
 # D inputs in shift
 # scan_en selects SI at every scan flop, but the kit's scan flops have no hold
 # arc conditioned on SE, so D is still checked. In shift every flop runs on
-# core_clk through its own tree, so the D inputs that take data from another
-# functional clock are cut for hold: the capture inputs, and the paths from
-# each crossing's source register to D pins. Their paths into SI stay timed.
-set_false_path -hold -from [get_ports {cap_*}]
+# core_clk through its own tree, so the paths from each crossing's source
+# register to D pins, which join two functional clocks, are cut for hold.
+# Their paths into SI stay timed.
 set crossing_sources [get_cells {
   u_ahb_slave.req_toggle* u_ahb_slave.req_addr* u_ahb_slave.req_wdata* u_ahb_slave.req_write*
   u_capture_ctrl.align_ack_toggle* u_capture_ctrl.cap_done_toggle* u_capture_ctrl.cap_done_status*

@@ -8,7 +8,7 @@ source flow/lib/clock_tree.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_corners 5_route
+load_corners 5_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 check_placement -verbose

@@ -135,13 +135,7 @@ CELL_GDS := $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/5_route.odb
 eco: $(OUT)/5_eco.odb
-final: # The ECO repairs what the routed parasitics show, in a session of its own,
-# because extraction drops the router's patches from the database in memory.
-$(OUT)/5_eco.odb: $(STAMPS)/eco.hash
-	@$(RUN) 5_eco_extract $(OUT) $(OPENROAD) flow/$(BLOCK)/eco_extract.tcl
-	@$(RUN) 5_eco $(OUT) $(OPENROAD) flow/$(BLOCK)/eco.tcl
-
-$(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds
+final: $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.gds
 
 $(STAMPS)/cts.hash: $(OUT)/3_place.odb FORCE
 	@$(STAMP) $@ $< flow/$(BLOCK)/cts.tcl $(CLOSURE) $(SETUP) $(LIBRARY) $(FUNC_SDC)
@@ -160,6 +154,12 @@ $(OUT)/4_cts.odb: $(STAMPS)/cts.hash
 
 $(OUT)/5_route.odb: $(STAMPS)/route.hash
 	@QT_QPA_PLATFORM=offscreen $(RUN) 5_route $(OUT) $(OPENROAD) flow/$(BLOCK)/route.tcl
+
+# The ECO repairs what the routed parasitics show, in a session of its own,
+# because extraction drops the router's patches from the database in memory.
+$(OUT)/5_eco.odb: $(STAMPS)/eco.hash
+	@$(RUN) 5_eco_extract $(OUT) $(OPENROAD) flow/$(BLOCK)/eco_extract.tcl
+	@$(RUN) 5_eco $(OUT) $(OPENROAD) flow/$(BLOCK)/eco.tcl
 
 $(OUT)/6_final.odb $(OUT)/6_final.v $(OUT)/6_final.def $(OUT)/6_final.lyt &: $(STAMPS)/final.hash
 	@$(RUN) 6_final $(OUT) $(OPENROAD) flow/$(BLOCK)/finish.tcl

@@ -132,3 +132,15 @@ proc repair_design_with_test_ports {} {
   repair_design
   set_case_analysis 0 $ports
 }
+
+# Each threshold flavour has its own implant, so a gap next to an SLVT or RVT
+# cell needs a filler of that flavour.
+proc place_fill {} {
+  set fillers {}
+  foreach flavour $::flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}

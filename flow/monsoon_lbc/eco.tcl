@@ -68,13 +68,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
 # fill
-set fillers {}
-foreach flavour $flavours {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+place_fill
 
 set handle [open $report_dir/eco_summary.txt w]
 puts $handle "cells added [llength $added]"

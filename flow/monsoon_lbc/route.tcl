@@ -69,15 +69,7 @@ if {$antenna_nets ne "" && $antenna_nets > 0} {
 }
 
 # fill
-# Each threshold flavour has its own implant, so a gap next to an SLVT or RVT
-# cell needs a filler of that flavour.
-set fillers {}
-foreach flavour $flavours {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
+place_fill
 
 # reports
 set handle [open $report_dir/route_drc_count.txt w]

@@ -12,13 +12,20 @@ $tap setPlacementStatus FIRM
 place_pin -pin_name hclk -layer M4 -location [list 0.25 1.0] -pin_size {0.5 0.024} \
   -force_to_die_boundary -placed_status
 
-# one scan flop with its SE pin on the tie net of its SI pin
+# one scan flop with its SE pin on the net of its SI pin, and the next
+# one with its SI pin left open
+set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} break
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+  if {[llength $flops] == 2} break
 }
-set enable [$inst findITerm SE]
+lassign $flops first second
+set enable [$first findITerm SE]
 $enable disconnect
-$enable connect [[$inst findITerm SI] getNet]
+$enable connect [[$first findITerm SI] getNet]
+[$second findITerm SI] disconnect
 
 # a signal wire on M8, above the signal layers
 set wire [odb::dbWire_create [[$block findBTerm hready] getNet]]

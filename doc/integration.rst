@@ -2,8 +2,8 @@ Monsoon-LBC integration
 =======================
 
 Monsoon-LBC is delivered as one flat ASAP7 hard macro, ``monsoon_lbc``, of
-141.86 by 210.60 um (core 137.54 by 206.28 um). It sits between the transmit and receive front-ends on
-its west edge, the precompensator and the receive corrector on its south
+141.10 by 211.68 um (core 136.78 by 207.36 um). It sits between the
+transmit and receive front-ends on its west edge, the precompensator and the receive corrector on its south
 edge, and the fabric on its east edge. Firmware drives it over AHB-Lite.
 Register and port behaviour is defined in the interface specification, and
 pin sides and layers in the specification, section Ports.
@@ -206,15 +206,41 @@ Scan and test mode
 
 In test mode every flop runs on ``core_clk``, the ``rx_fclk`` and ``hclk``
 pins are not used, ``tx_fclk`` forwards ``core_clk`` and the SRAMs are
-disabled. Shift is timed at 100 MHz. A chain holds about 875 flops, so a
-load takes about 8.75 us. The reset synchronizers and the clock divider are
-not on the chains. In the RTL ``scan_out`` reads 0, and it is driven only in
-the netlist after scan insertion.
+disabled. ``core_rst_n`` and ``rx_rst_n`` must stay deasserted through the
+shift. Shift is timed at 100 MHz. The reset synchronizers and the clock
+divider are not on the chains. In the RTL ``scan_out`` reads 0, and it is
+driven only in the netlist after scan insertion.
+
+The chains are stitched by placement, one clock tree after another, with a
+lockup latch wherever a chain passes from one tree to the next. Every scan
+flop inverts from SI to its output, so a chain with an odd number of flops
+inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - ``scan_out`` against ``scan_in``
+   * - 0 and 4
+     - 1,106
+     - 3 in chain 0, none in chain 4
+     - same polarity
+   * - 1, 2, 3, 5, 6 and 7
+     - 1,107
+     - none
+     - inverted
+
+A load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The flow
+writes the order of each chain to ``scan_chains.txt`` beside the final
+database.
 
 Power
 -----
 
-The block is supplied through an M8 and M9 mesh from its M9 pins. Static IR
+The block is supplied through M5, M6 and M7 straps and an M8 and M9 mesh at
+a 10.8 um pitch from its M9 pins. Static IR
 drop inside the block is held to 3% per rail, 19 mV at the 0.63 V SS supply,
 counting 2 mW for each of the 19 SRAMs (38 mW). The logic power is taken
 from the activity of the workload bench run and is to be measured. The chip
@@ -224,7 +250,10 @@ its 3%. Signals route inside the block on M2 to M7.
 Hand-off views
 --------------
 
-The Makefile builds each view from the final database.
+``make handoff`` builds each view from the final database into
+``build/monsoon_lbc/handoff/`` and reads each one back. The timing models are
+written one mode and one corner (SS, TT, FF) to a session, with no driving
+cell on the inputs.
 
 .. list-table::
    :header-rows: 1
@@ -246,5 +275,20 @@ The Makefile builds each view from the final database.
 
 The hand-off also includes the report of the per-lane spread at the capture
 flops and the pattern pins and of the ``core_clk`` insertion delay from the
-corner pin. The Liberty and the timing figures rest on typical-only SRAM
-models and are therefore estimates.
+corner pin (``make measure``). The Liberty and the timing figures rest on
+typical-only SRAM models and are therefore estimates.
+
+The timing models leave out what OpenSTA's model writer cannot follow, and
+the integrator must time these paths from the netlist and SPEF instead:
+
+* The pattern outputs ``pat_*`` have no arcs in the func models, because
+  the writer does not follow the clock divided inside the block.
+* ``tx_fclk`` has no arc in either mode. The writer gives it arcs related
+  to itself, which OpenSTA rejects, and those are removed.
+* In the shift models six ``scan_in`` and six ``scan_out`` ports have no
+  arcs. Their chains start or end behind a clock gate whose test enable is
+  held at 1, and OpenSTA passes no clock edge through such a gate.
+
+The SDC files are the block's own. They source the sign-off helper that
+sets each port budget against the mean clock arrival, so they are read with
+the netlist, the SPEF and the corner's libraries loaded.

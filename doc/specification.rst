@@ -979,3 +979,11 @@ total, as long as firmware answers a phase request and SETTLE ends within
 about 7,200 cycles (one correlation of about 8,260 cycles less a capture of
 up to 1,040). The workload bench run reports the figure on its
 ``FIGURE calibration_cycles`` line, and the value is to be measured.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c9fecce, the last change to ``rtl/``. The design
+had then passed the testbench, coverage, mutants, equivalence and the RTL
+comparison of the whole sign-off run r07. A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.

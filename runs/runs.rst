@@ -77,3 +77,13 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 6
      - 71,629 cells
      - 53.1%
+   * - r07
+     - 6a871b7
+     - GDS and a whole sign-off run
+     - +66.9 (sign-off)
+     - 0
+     - -5.3 ps at FF, 12 endpoints
+     - 0
+     - 0 router, 142 deck markers
+     - 8,974
+     - 52.2%

@@ -38,7 +38,7 @@ model = ["tb/macros/fakeram7_64x28.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chain stitching are added by the flow after synthesis; the RTL ties scan_out low"
+reason = "the flow swaps every flop but the reset synchronizers and the divider for a scan flop, stitches 8 chains with lockup latches and drives scan_out, which the RTL ties low"
 
 [[allow]]
 what = "latch"

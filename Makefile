@@ -188,5 +188,6 @@ signoff: final
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -56,10 +56,10 @@ set_output_delay {*}$outside -min 0 $outputs
 # resets
 # core_rst_n and rx_rst_n are held deasserted through the shift. They assert
 # asynchronously and are released through lbc_reset_sync, as in functional
-# mode, so their delay is bounded to what the port budget leaves of the
-# period and no hold or removal check applies.
+# mode, so their delay is bounded to one core_clk period of the functional
+# mode and no hold or removal check applies.
 set shift_resets [get_ports {core_rst_n rx_rst_n}]
-set_max_delay 6000 -ignore_clock_latency -from $shift_resets
+set_max_delay 1000 -ignore_clock_latency -from $shift_resets
 set_false_path -hold -from $shift_resets
 
 # D inputs in shift
@@ -76,4 +76,4 @@ set crossing_sources [get_cells {
   u_sequencer.cap_cancel_toggle* u_sequencer.cap_req_toggle* u_sequencer.cap_req_buffer* u_sequencer.cap_req_beat*
   host_in_reset* u_core_reset.stage?1?*
 }]
-set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]

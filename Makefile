@@ -61,7 +61,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 .PHONY: ci model-test signoff-function signoff-early
-ci: model-test signoff-function place check-floorplan check-floorplan-bad reset-xcheck signoff-early
+ci: model-test signoff-function place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck signoff-early
 
 model-test:
 	python3 -m pytest -q model
@@ -108,6 +108,27 @@ check-floorplan-bad: $(CHECK_DB)
 	  fi; \
 	done; \
 	echo "check-floorplan-bad: PASS, the bad database fails $(BAD_TARGETS)"
+
+# proof of the shift mode's hold cut to scan flops' D pins
+PROVE_DB ?= $(OUT)/3_place.odb
+PROVE_SHIFT := openroad -no_init -threads 1 -exit scripts/prove_shift_exception.tcl
+.PHONY: prove-shift prove-shift-bad
+
+prove-shift: $(PROVE_DB)
+	PROVE_DB=$(PROVE_DB) $(PROVE_SHIFT)
+
+# The bad floorplan case puts one SE pin on a chain net, which must fail the proof.
+prove-shift-bad: $(PROVE_DB)
+	@mkdir -p $(CHECK_OUT)
+	@CHECK_DB=$(PROVE_DB) BAD_DB=$(CHECK_OUT)/prove_bad.odb \
+	  openroad -no_init -threads 1 -exit tests/cases/floorplan_bad.tcl > $(CHECK_OUT)/prove_bad_build.log 2>&1
+	@PROVE_DB=$(CHECK_OUT)/prove_bad.odb $(PROVE_SHIFT) > $(CHECK_OUT)/prove_bad.log 2>&1; status=$$?; \
+	grep -E '(PASS|FAIL)$$' $(CHECK_OUT)/prove_bad.log; \
+	if [ $$status -eq 0 ]; then echo "prove-shift-bad: FAIL, the bad database passed"; exit 1; fi; \
+	if ! grep -q "^scan enable in shift .*FAIL$$" $(CHECK_OUT)/prove_bad.log; then \
+	  echo "prove-shift-bad: FAIL, no FAIL line for the scan enable"; exit 1; \
+	fi; \
+	echo "prove-shift-bad: PASS, the bad database fails the proof"
 
 # four-state reset simulation
 # Icarus has no concurrent assertions, so -gno-assertions leaves them out. The

@@ -67,7 +67,9 @@ set_false_path -hold -from $shift_resets
 # arc conditioned on SE, so D is still checked. In shift every flop runs on
 # core_clk through its own tree, so the paths from each crossing's source
 # register to D pins, which join two functional clocks, are cut for hold.
-# Their paths into SI stay timed.
+# Their paths into SI stay timed. make prove-shift proves the cut on the
+# netlist: the scan flop's next state does not depend on D with SE high, and
+# SE is held at 1 at every scan flop under these constraints.
 set crossing_sources [get_cells {
   u_ahb_slave.req_toggle* u_ahb_slave.req_addr* u_ahb_slave.req_wdata* u_ahb_slave.req_write*
   u_capture_ctrl.align_ack_toggle* u_capture_ctrl.cap_done_toggle* u_capture_ctrl.cap_done_status*

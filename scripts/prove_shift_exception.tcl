@@ -1,0 +1,93 @@
+foreach name {PROVE_DB} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "prove_shift_exception: $name is not set"
+    exit 1
+  }
+}
+source flow/monsoon_lbc/setup.tcl
+source flow/lib/load.tcl
+read_db $::env(PROVE_DB)
+read_timing slow
+set ::clock_tree_built 1
+read_constraints $sdc(shift)
+
+set failures 0
+proc verdict {item text passed} {
+  puts [format "%-24s %s  %s" $item $text [expr {$passed ? "PASS" : "FAIL"}]]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# The shift constraints cut hold from each crossing's source register to the
+# D pins of the scan flops. The cut is sound if D cannot change what such a
+# flop stores while scan_en is high, and if scan_en is high at every one of
+# them in shift.
+set flops [get_cells -filter "ref_name =~ SDFH*" *]
+set masters [lsort -unique [lmap cell $flops {get_property $cell ref_name}]]
+if {![llength $masters]} {
+  verdict "scan flop masters" "no SDFH cell in $::env(PROVE_DB)" 0
+  exit 1
+}
+
+# next state of each master, from its Liberty text
+set functions [dict create]
+foreach lib $libs(slow) {
+  if {![string match *_SEQ_* $lib]} continue
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  foreach master $masters {
+    set start [string first "cell ($master)" $text]
+    if {$start < 0} continue
+    set end [string first "cell (" $text [expr {$start + 1}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    if {![regexp {ff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{[^\}]*?next_state\s*:\s*"([^"]+)"} $body -> state inverse next]} {
+      verdict "next state" "no ff group with next_state in $master" 0
+      continue
+    }
+    dict set functions $master $next
+  }
+}
+
+# The expression is evaluated with SE high for each SI, and with D low and
+# high. Any name but D, SE and SI makes the proof fail.
+foreach master $masters {
+  if {![dict exists $functions $master]} {
+    verdict "next state" "$master not found in the SS sequential libraries" 0
+    continue
+  }
+  set next [dict get $functions $master]
+  set names [lsort -unique [regexp -all -inline {[A-Za-z_]\w*} $next]]
+  if {[llength [lsearch -all -inline -not -regexp $names {^(D|SE|SI)$}]]} {
+    verdict "next state" "$master: \"$next\" uses [join $names {, }]" 0
+    continue
+  }
+  set tcl_expression [string map {* && + ||} [regsub -all {([A-Za-z_]\w*)} $next {$\1}]]
+  set depends 0
+  foreach SI {0 1} {
+    set SE 1
+    set D 0
+    set low [expr $tcl_expression]
+    set D 1
+    set high [expr $tcl_expression]
+    if {$low != $high} {
+      set depends 1
+    }
+  }
+  verdict "next state" "$master: \"$next\" [expr {$depends ? "depends" : "does not depend"}] on D with SE high" [expr {!$depends}]
+}
+
+# scan_en at every flop whose D is cut
+set low {}
+foreach flop $flops {
+  set enable [get_pins -of_objects $flop -filter "lib_pin_name == SE"]
+  if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "1"} {
+    lappend low [get_full_name $flop]
+  }
+}
+verdict "scan enable in shift" [expr {[llength $low] ? "SE not held at 1 at [llength $low] flops, first [lindex $low 0]" : "SE held at 1 at all [llength $flops] scan flops"}] \
+  [expr {[llength $low] == 0 && [llength $flops] > 0}]
+
+puts "prove_shift_exception: [expr {$failures ? "FAIL" : "PASS"}], $failures failures"
+exit [expr {$failures ? 1 : 0}]

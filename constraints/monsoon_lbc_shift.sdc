@@ -54,13 +54,19 @@ set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # resets
-# core_rst_n and rx_rst_n are held deasserted through the shift. They assert
-# asynchronously and are released through lbc_reset_sync, as in functional
-# mode, so their delay is bounded to one core_clk period of the functional
-# mode and no hold or removal check applies.
-set shift_resets [get_ports {core_rst_n rx_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $shift_resets
-set_false_path -hold -from $shift_resets
+# core_rst_n and rx_rst_n are held deasserted through the shift, as the scan
+# protocol in the integration notes requires, so they are constant here.
+set_case_analysis 1 [get_ports {core_rst_n rx_rst_n}]
+
+# sources of the functional crossings
+set crossing_sources [get_cells {
+  u_ahb_slave.req_toggle* u_ahb_slave.req_addr* u_ahb_slave.req_wdata* u_ahb_slave.req_write*
+  u_capture_ctrl.align_ack_toggle* u_capture_ctrl.cap_done_toggle* u_capture_ctrl.cap_done_status*
+  u_capture_ctrl.rx_in_reset* u_pattern_ctrl.align_toggle*
+  u_regs.ack_toggle* u_regs.ack_error* u_regs.ack_rdata* u_regs.irq$*
+  u_sequencer.cap_cancel_toggle* u_sequencer.cap_req_toggle* u_sequencer.cap_req_buffer* u_sequencer.cap_req_beat*
+  host_in_reset* u_core_reset.stage?1?*
+}]
 
 # D inputs in shift
 # scan_en selects SI at every scan flop, but the kit's scan flops have no hold
@@ -70,12 +76,4 @@ set_false_path -hold -from $shift_resets
 # Their paths into SI stay timed. make prove-shift proves the cut on the
 # netlist: the scan flop's next state does not depend on D with SE high, and
 # SE is held at 1 at every scan flop under these constraints.
-set crossing_sources [get_cells {
-  u_ahb_slave.req_toggle* u_ahb_slave.req_addr* u_ahb_slave.req_wdata* u_ahb_slave.req_write*
-  u_capture_ctrl.align_ack_toggle* u_capture_ctrl.cap_done_toggle* u_capture_ctrl.cap_done_status*
-  u_capture_ctrl.rx_in_reset* u_pattern_ctrl.align_toggle*
-  u_regs.ack_toggle* u_regs.ack_error* u_regs.ack_rdata* u_regs.irq$*
-  u_sequencer.cap_cancel_toggle* u_sequencer.cap_req_toggle* u_sequencer.cap_req_buffer* u_sequencer.cap_req_beat*
-  host_in_reset* u_core_reset.stage?1?*
-}]
 set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]

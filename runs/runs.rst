@@ -87,3 +87,13 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 142 deck markers
      - 8,974
      - 52.2%
+   * - r08
+     - flow of bda6cb5
+     - GDS, hold ECO and a whole sign-off run
+     - +65.0 (sign-off)
+     - 0
+     - +1.7 ps at FF in func; -78.9 ps at SS in shift, 132 capture flops
+     - 0
+     - 0 router, 0 deck markers
+     - 8,982
+     - 52.2%

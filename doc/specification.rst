@@ -915,19 +915,26 @@ Macros are placed by script from the data flow, unrotated or mirrored about
 the y axis only, on the manufacturing grid. Each macro is flush with a core
 edge or has at least 14 um of rows beside it, and has a halo. Channels
 narrower than that carry a soft blockage, including the 8.4 um between the
-pattern block and the capture pair.
+pattern block and the capture pair. Macros stacked in one column stand
+0.48 um (ten M4 pitches) apart, because a macro flush on another puts a pin
+one M4 pitch from the lower macro's obstruction, which breaks M4 spacing.
 
 Power grid
 ----------
 
-The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps, and an M8
-and M9 mesh fed from the block's M9 pins. The macros' M4 supply pins connect
-to the M5 straps. Signals route on M2 to M7.
+The grid uses M1 and M2 rails on the cell rows, M5 and M6 straps at a
+5.4 um pitch, M7 straps of 0.544 um at 10.8 um, and an M8 and M9 mesh of
+1.6 um straps at 10.8 um, fed from the block's M9 pins. Each layer connects
+to the next one up, with cut pitches of 0.078 um from V6 upwards and
+0.114 um at V8 to keep the deck's cut spacing. The macros' M4 supply pins
+connect to the M5 straps. Signals route on M2 to M7.
 
 Static IR drop is limited to 3% per rail, which is 19 mV at the 0.63 V SS
 supply. The analysis counts 2 mW for each SRAM, 38 mW for the 19, or about
 60 mA at 0.63 V. The logic power comes from the activity of the workload
-bench run and is to be measured. The 3% is the block's share measured from
+bench run. Sign-off read 116.0 mW in all on run r08 and a worst drop of
+2.99%. Both are estimates, because an SRAM's power is only what its Liberty
+view and the 2 mW allowance state. The 3% is the block's share measured from
 its own M9 pins, because the drop in the chip grid above adds to it.
 
 Design for test

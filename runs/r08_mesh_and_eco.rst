@@ -49,7 +49,9 @@ slack check found recovery at the reset synchronizers short by 3.35 ns in
 shift, because the resets carried the 40% port budget there as well as the
 1 ns bound. Both were fixed in the shift constraints, where the resets are
 now constant (they stay deasserted through the shift), and the whole run
-was made again on the same database and recorded.
+was made again on the same database and recorded with ``--record``. That run
+ended SIGNOFF OPEN: 27 checks passed, and slack is open on the one item
+below. Setup in shift is +4.70 ns at SS.
 
 The slack check also fails hold in shift from the capture inputs to the 132
 capture flops, by 78.9 ps at SS, 66.0 ps at TT and 57.0 ps at FF. This is

@@ -103,19 +103,23 @@ measure utilization {
   }
   set core_area [expr {double($core_x2 - $core_x1) * ($core_y2 - $core_y1) / $dbu / $dbu}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  set limit 54.0
-  report utilization [format "%.1f%% of the %.0f um2 core (cells and taps %.0f um2, macros %.0f um2), limit %.0f%%" \
-    $utilization $core_area $cell_area $macro_area $limit] [expr {$utilization <= $limit}]
+  # The lower bound holds only on the final database, since placement comes
+  # before the trees and repair.
+  set upper 54.5
+  set lower [expr {$stage eq "6_final" ? 54.0 : 0.0}]
+  report utilization [format "%.1f%% of the %.0f um2 core (cells and taps %.0f um2, macros %.0f um2), window %.1f to %.1f%%" \
+    $utilization $core_area $cell_area $macro_area $lower $upper] [expr {$utilization >= $lower && $utilization <= $upper}]
 }
 
 # outline
-# The die may miss 1.5 by one row in height and one site in width.
+# The core height moves in steps of 2.16 um, so the die may miss 1.5 by half a
+# step in height and one and a half sites in width.
 measure outline {
   set die [$block getDieArea]
   set width [$die dx]
   set height [$die dy]
   set site [[lindex [$block getRows] 0] getSite]
-  set tolerance [expr {[$site getHeight] + 1.5 * [$site getWidth]}]
+  set tolerance [expr {4 * [$site getHeight] + 1.5 * [$site getWidth]}]
   set offset [expr {$height - 1.5 * $width}]
   report outline [format "die %s x %s um, %.4f tall to 1 wide, height %s um %s 1.5 widths (allowed %s), west edge %s, core %s x %s um" \
     [um $width] [um $height] [expr {double($height) / $width}] [um [expr {abs($offset)}]] [expr {$offset < 0 ? "short of" : "over"}] [um $tolerance] \

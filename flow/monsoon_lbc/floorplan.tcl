@@ -11,8 +11,11 @@ read_verilog $out_dir/1_synth.v
 link_design $design
 
 # core size
-set planned_cell_area 9700.0
-set utilization 0.54
+# The core is sized from the cells and taps of the frozen design's final
+# database (run r08), at the middle of the 54.0 to 54.5% window that the
+# height step leaves.
+set measured_cell_area 9177.0
+set utilization 0.5425
 set aspect 1.5
 set macro_area 0.0
 foreach inst [macros] {
@@ -21,14 +24,18 @@ foreach inst [macros] {
 }
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
+set core_area [expr {($measured_cell_area + $macro_area) / $utilization}]
 set margin 2.16
 
 # Macros flush with the north edge keep their M4 pins on track only if the
-# core height is a whole number of 2.16 um steps (8 rows, 45 M4 pitches).
+# core height is a whole number of 2.16 um steps (8 rows, 45 M4 pitches). The
+# height is the step nearest a die 1.5 tall to 1 wide, and the width then
+# gives the core area to within one site.
 set height_step 2.16
-set core_height [expr {round(sqrt($core_area * $aspect) / $height_step) * $height_step}]
-set core_width [expr {round((($core_height + 2 * $margin) / $aspect - 2 * $margin) / $site_width) * $site_width}]
+set half_sum [expr {$margin * (1 + $aspect)}]
+set die_width [expr {($half_sum + sqrt($half_sum ** 2 - $aspect * (4 * $margin ** 2 - $core_area))) / $aspect}]
+set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $height_step) * $height_step}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]

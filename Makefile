@@ -117,18 +117,26 @@ PROVE_SHIFT := openroad -no_init -threads 1 -exit scripts/prove_shift_exception.
 prove-shift: $(PROVE_DB)
 	PROVE_DB=$(PROVE_DB) $(PROVE_SHIFT)
 
-# The bad floorplan case puts one SE pin on a chain net, which must fail the proof.
+# The bad floorplan case puts one SE pin on a chain net, and the bad capture
+# case hangs a buffer on one capture input. Each must fail its part of the proof.
+PROVE_BAD_CASES := floorplan_bad:"scan enable in shift" prove_shift_bad_capture:"capture inputs"
+
 prove-shift-bad: $(PROVE_DB)
 	@mkdir -p $(CHECK_OUT)
-	@CHECK_DB=$(PROVE_DB) BAD_DB=$(CHECK_OUT)/prove_bad.odb \
-	  openroad -no_init -threads 1 -exit tests/cases/floorplan_bad.tcl > $(CHECK_OUT)/prove_bad_build.log 2>&1
-	@PROVE_DB=$(CHECK_OUT)/prove_bad.odb $(PROVE_SHIFT) > $(CHECK_OUT)/prove_bad.log 2>&1; status=$$?; \
-	grep -E '(PASS|FAIL)$$' $(CHECK_OUT)/prove_bad.log; \
-	if [ $$status -eq 0 ]; then echo "prove-shift-bad: FAIL, the bad database passed"; exit 1; fi; \
-	if ! grep -q "^scan enable in shift .*FAIL$$" $(CHECK_OUT)/prove_bad.log; then \
-	  echo "prove-shift-bad: FAIL, no FAIL line for the scan enable"; exit 1; \
-	fi; \
-	echo "prove-shift-bad: PASS, the bad database fails the proof"
+	@for case in $(PROVE_BAD_CASES); do \
+	  script=$${case%%:*}; target=$${case#*:}; \
+	  CHECK_DB=$(PROVE_DB) BAD_DB=$(CHECK_OUT)/$$script.odb \
+	    openroad -no_init -threads 1 -exit tests/cases/$$script.tcl > $(CHECK_OUT)/$${script}_build.log 2>&1 || \
+	    { cat $(CHECK_OUT)/$${script}_build.log; exit 1; }; \
+	  PROVE_DB=$(CHECK_OUT)/$$script.odb $(PROVE_SHIFT) > $(CHECK_OUT)/$$script.log 2>&1; status=$$?; \
+	  grep -E '(PASS|FAIL)$$' $(CHECK_OUT)/$$script.log | sed "s/^/$$script: /"; \
+	  if [ $$status -eq 0 ]; then echo "prove-shift-bad: FAIL, $$script passed"; exit 1; fi; \
+	  if ! grep -q "^$$target .*FAIL$$" $(CHECK_OUT)/$$script.log; then \
+	    echo "prove-shift-bad: FAIL, $$script gave no FAIL line for $$target"; exit 1; \
+	  fi; \
+	  rm -f $(CHECK_OUT)/$$script.odb; \
+	done; \
+	echo "prove-shift-bad: PASS, each bad database fails its part of the proof"
 
 # four-state reset simulation
 # Icarus has no concurrent assertions, so -gno-assertions leaves them out. The

@@ -64,10 +64,6 @@ set_input_delay -clock rx_fclk -min 250 $capture_inputs
 set pattern_outputs [get_ports {pat_*}]
 set_output_delay -clock tx_fclk_out -clock_fall -max 700 $pattern_outputs
 set_output_delay -clock tx_fclk_out -clock_fall -min -300 $pattern_outputs
-# The tx_fclk port carries only the forwarded clock, whose latency is the
-# reference of the pattern outputs. A zero delay on the internal clock marks
-# the port as constrained and times no path.
-set_output_delay -clock tx_fclk 0 [get_ports tx_fclk]
 
 # coefficient port
 set core_outside [at_mean_arrival core_clk]

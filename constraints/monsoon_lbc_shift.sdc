@@ -77,3 +77,11 @@ set crossing_sources [get_cells {
 # netlist: the scan flop's next state does not depend on D with SE high, and
 # SE is held at 1 at every scan flop under these constraints.
 set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+
+# capture inputs in shift
+# Each cap_* bit goes from its pin straight to the D pin of one capture flop,
+# which takes SI while scan_en is held at 1, so no path from these ports is
+# real in shift. The kit's scan flop still checks D without regard to SE, so
+# the paths are cut for setup and hold. make prove-shift proves on the netlist
+# that each cap_* port reaches only D pins of scan flops.
+set_false_path -from [get_ports {cap_*}] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]

@@ -89,5 +89,44 @@ foreach flop $flops {
 verdict "scan enable in shift" [expr {[llength $low] ? "SE not held at 1 at [llength $low] flops, first [lindex $low 0]" : "SE held at 1 at all [llength $flops] scan flops"}] \
   [expr {[llength $low] == 0 && [llength $flops] > 0}]
 
+# capture inputs
+# The shift constraints cut every path from a cap_* port to a scan flop's D
+# pin. That is sound if each such port reaches exactly one pin, the D pin of a
+# scan flop, through nothing but its port buffer.
+set block [ord::get_db_block]
+proc loads {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }
+}
+proc pin_name {iterm} {
+  string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+set ports [lsort [lmap port [get_ports {cap_*}] {get_full_name $port}]]
+set wrong {}
+foreach port $ports {
+  set pins [loads [[$block findBTerm $port] getNet]]
+  if {[llength $pins] == 1 && [string match BUF* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $pins 0] getInst]
+    set output [lindex [lmap iterm [$buffer getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }] 0]
+    set pins [loads [$output getNet]]
+  }
+  if {[llength $pins] != 1} {
+    lappend wrong "$port reaches [llength $pins] pins ([join [lmap iterm $pins {pin_name $iterm}] {, }])"
+    continue
+  }
+  set iterm [lindex $pins 0]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {![string match SDFH* $master] || [[$iterm getMTerm] getName] ne "D"} {
+    lappend wrong "$port reaches [pin_name $iterm] of $master"
+  }
+}
+verdict "capture inputs" [expr {[llength $wrong] ? "[llength $wrong] of [llength $ports] ports wrong, first: [lindex $wrong 0]" : "each of the [llength $ports] cap_* ports reaches one D pin of a scan flop and nothing else, through its port buffer"}] \
+  [expr {[llength $wrong] == 0 && [llength $ports] > 0}]
+
 puts "prove_shift_exception: [expr {$failures ? "FAIL" : "PASS"}], $failures failures"
 exit [expr {$failures ? 1 : 0}]

@@ -49,12 +49,51 @@ proc check_exceptions {} {
 # combinational loops and broken generated clocks
 proc check_constraints {{report ""}} {
   tee -variable log -quiet {check_setup -verbose}
+
+  # A port that a generated clock is defined on carries that clock, not data,
+  # so it is taken out of the missing-delay and unconstrained-endpoint lists,
+  # as sign-off does.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {[llength [get_ports -quiet $name]]} {
+        lappend clock_ports $name
+      }
+    }
+  }
+  set sections {}
+  foreach line [split [string trim $log] \n] {
+    if {[regexp {^Warning: There (is|are) \d+ |^\[(WARNING|ERROR) } $line]} {
+      lappend sections [list $line]
+    } elseif {[llength $sections] && [regexp {^  \S} $line]} {
+      lset sections end [concat [lindex $sections end] [list $line]]
+    } elseif {[string trim $line] ne ""} {
+      error "check_setup: unparsed line '$line'"
+    }
+  }
+  set kept {}
+  foreach section $sections {
+    set lines [lassign $section header]
+    if {[regexp {output ports? missing set_output_delay|unconstrained endpoints?} $header]} {
+      set lines [lmap line $lines {
+        if {[string trim $line] in $clock_ports} continue
+        set line
+      }]
+      if {![llength $lines]} continue
+      regsub {\d+} $header [llength $lines] header
+    }
+    lappend kept $header {*}$lines
+  }
+  set log [join $kept \n]
+
   if {$report ne ""} {
     set handle [open $report w]
-    puts $handle [expr {[string trim $log] eq "" ? "check_setup: no unconstrained endpoint, unclocked register, missing port delay, loop or clock fault" : $log}]
+    puts $handle [expr {$log eq "" ? "check_setup: no unconstrained endpoint, unclocked register, missing port delay, loop or clock fault" : $log}]
     close $handle
   }
-  if {[string trim $log] ne ""} {
+  if {$log ne ""} {
     puts $log
     error "check_setup found constraint problems"
   }

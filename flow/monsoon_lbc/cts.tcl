@@ -73,9 +73,11 @@ set centre_net $net
 
 # H-tree to the four quadrant taps
 set tap_nets {}
+set branch_nets {}
 foreach side {west east} sign {-1 1} {
   set x [expr {$centre_x + $sign * $quarter_x}]
   set branch [add_clock_buffer clock_h_$side $clock_master $centre_net $x $centre_y]
+  dict set branch_nets $side $branch
   lappend trunk_nets $branch
   foreach half {south north} sign_y {-1 1} {
     set y [expr {$centre_y + $sign_y * $quarter_y}]
@@ -104,8 +106,9 @@ move_to_net [list $divider_clock] $divider_net
 lappend trunk_nets $divider_net
 
 # Each clock gate is moved to the centre of its registers and hangs from the
-# tap of that quadrant, level with the buffer that drives the tap's ungated
-# registers, so that gated and free subtrees start at one depth.
+# H-tree branch of its side, one level above the quadrant taps. A gate and
+# the subtree below it take about 30 ps more than a free buffer and its
+# subtree (run r09), so gated and free registers then end at about one depth.
 set gate_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -126,12 +129,13 @@ foreach inst [$block getInsts] {
 
 set ungated [dict create]
 set gates [dict create]
+set branch_gates [dict create]
 set trunk_input [[$block findInst clock_trunk_0] findITerm A]
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal] || $iterm eq $trunk_input} continue
   lassign [iterm_location $iterm] x y
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend gates [quadrant $x $y] $iterm
+    dict lappend branch_gates [expr {$x < $centre_x ? "west" : "east"}] $iterm
   } elseif {[[$iterm getMTerm] getName] eq "B1"} {
     # test clock mux inputs are stopped in functional mode
     dict lappend gates [quadrant $x $y] $iterm
@@ -151,7 +155,11 @@ dict for {name tap} $tap_nets {
   }
   move_to_net $others $tap
   lappend clock_nets $free
-  puts "tap $name: [llength [dict get $ungated $name]] free sinks, [llength $others] gates and muxes"
+  puts "tap $name: [llength [dict get $ungated $name]] free sinks, [llength $others] test muxes"
+}
+dict for {side gate_clocks} $branch_gates {
+  move_to_net $gate_clocks [dict get $branch_nets $side]
+  puts "branch $side: [llength $gate_clocks] gates"
 }
 if {[llength [$clock_net getITerms]] != 1} {
   error "core_clk still has [expr {[llength [$clock_net getITerms]] - 1}] loads besides the trunk"

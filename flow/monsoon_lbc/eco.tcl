@@ -21,7 +21,8 @@ report_corner_slacks $report_dir/eco_start_slack.txt
 # Global-route parasitics left a few scan paths between the correlator
 # clusters' gated subtrees short of hold at FF once routed (run r07). Only
 # those are repaired here. Every cell already placed is locked, so that the
-# new buffers alone are legalized.
+# new buffers alone are legalized. The margin is 10 ps, because sign-off read
+# hold at FF 3.3 ps below a 5 ps margin on run r08.
 set block [ord::get_db_block]
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_hold_with_shift 5
+repair_hold_with_shift 10
 detailed_placement
 set added {}
 foreach inst [$block getInsts] {

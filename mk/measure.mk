@@ -50,4 +50,5 @@ measure-bad:
 	$(call measure_bad_case,divider,"tx_fclk insertion")
 	$(call measure_bad_case,lanes,"pattern lanes" "capture offsets")
 	$(call measure_bad_case,cells,"slvt share" utilization)
+	$(call measure_bad_case,sparse,utilization)
 	@echo "measure-bad: PASS, every bad input fails its targets"

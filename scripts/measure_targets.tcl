@@ -7,18 +7,22 @@ foreach name {MEASURE_DB MEASURE_SPEF MEASURE_REPORT} {
 set db_path $::env(MEASURE_DB)
 set spef_path $::env(MEASURE_SPEF)
 set report_path $::env(MEASURE_REPORT)
+set handoff_path [expr {[info exists ::env(MEASURE_HANDOFF)] ? $::env(MEASURE_HANDOFF) : ""}]
 set work_dir [file dirname $report_path]
 file mkdir $work_dir
 
 set lines {}
 set failures 0
 set missing {}
+set results {}
+set handoff {}
 
 proc report {target figure limit passed} {
   if {!$passed} {
     incr ::failures
   }
   set line [format "%-20s %s, limit %s  %s" $target $figure $limit [expr {$passed ? "PASS" : "FAIL"}]]
+  dict set ::results $target [list $figure $passed]
   lappend ::lines $line
   puts $line
 }
@@ -242,6 +246,7 @@ set insertion_limit 350.0
 measure "core_clk insertion" "$insertion_limit ps" {timing sinks core_clk} {
   lassign [extremes $core_sinks 1] latest
   lassign $latest pin late
+  dict set ::handoff core_clk [list $late [get_full_name $pin] [llength $core_sinks] $core_macros]
   list [format "%s ps at %s, latest arrival at %d sinks of which %d SRAM pins (estimate, typical-only SRAM model)" \
     [ps $late] [get_full_name $pin] [llength $core_sinks] $core_macros] [expr {$late <= $insertion_limit}]
 }
@@ -299,6 +304,7 @@ measure "tx_fclk insertion" "$divided_limit ps" {timing sinks} {
     error "no clock arrival at the tx_fclk port"
   }
   set worst [expr {max([lindex $latest 1], $port_rise, $port_fall)}]
+  dict set ::handoff tx_fclk [list $worst [lindex $latest 1] [llength $divided_sinks] $port_rise $port_fall]
   list [format "%s ps, latest arrival from the core_clk pin at %d flops %s to %s ps, at the tx_fclk port %s rising and %s falling" \
     [ps $worst] [llength $divided_sinks] [ps [lindex $earliest 1]] [ps [lindex $latest 1]] [ps $port_rise] [ps $port_fall]] \
     [expr {$worst <= $divided_limit}]
@@ -348,6 +354,7 @@ measure "pattern lanes" "$pattern_limit ps in a lane" timing {
     set early_spread [expr {[lindex $early_high 1] - [lindex $early_low 1]}]
     set spread [expr {max($late_spread, $early_spread)}]
     lappend figures "$lane [ps $late_spread]/[ps $early_spread]"
+    dict set ::handoff pattern $lane [list [llength $ports] [lindex $late_low 1] [lindex $late_high 1] $late_spread $early_spread]
     if {$worst eq "" || $spread > [lindex $worst 1]} {
       set worst [list $lane $spread]
     }
@@ -435,6 +442,8 @@ measure "capture offsets" "$lane_limit ps in a lane, $capture_limit ps over all"
     }
     set spread [tcl::mathfunc::max {*}$spreads]
     lappend figures "$lane [join [lmap value $spreads {ps $value}] /]"
+    lassign [extremes $rows 2] high low
+    dict set ::handoff capture $lane [list [llength $rows] [lindex $low 2] [lindex $high 2] {*}$spreads]
     if {$worst eq "" || $spread > [lindex $worst 1]} {
       set worst [list $lane $spread]
     }
@@ -445,6 +454,7 @@ measure "capture offsets" "$lane_limit ps in a lane, $capture_limit ps over all"
     set overall [expr {max($overall, [lindex $high $index] - [lindex $low $index])}]
   }
   lassign [extremes $offsets 2] high low
+  dict set ::handoff capture all [list [llength $offsets] [lindex $low 2] [lindex $high 2] $overall]
   list [format "worst lane %s ps in %s, all lanes %s ps, late/early spread of the 33 offsets %s ps, late offsets %s to %s ps over %d flops" \
     [ps [lindex $worst 1]] [lindex $worst 0] [ps $overall] [join $figures ", "] [ps [lindex $low 2]] [ps [lindex $high 2]] [llength $flops]] \
     [expr {[lindex $worst 1] <= $lane_limit && $overall <= $capture_limit}]
@@ -473,8 +483,9 @@ measure "slvt share" "$slvt_limit%" database {
     [expr {$share <= $slvt_limit}]
 }
 
-set utilization_limit 54.0
-measure utilization "$utilization_limit%" database {
+# The window is the one that the core's 2.16 um height step leaves above 54%.
+set utilization_window {54.0 54.5}
+measure utilization "[join $utilization_window { to }]%" database {
   set block [ord::get_db_block]
   set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   set core [$block getCoreArea]
@@ -496,7 +507,8 @@ measure utilization "$utilization_limit%" database {
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   list [format "%.1f%%, cells and taps %.0f um2 and macros %.0f um2 over a core of %.0f um2, fillers excluded" \
-    $utilization $cell_area $macro_area $core_area] [expr {$utilization <= $utilization_limit}]
+    $utilization $cell_area $macro_area $core_area] \
+    [expr {$utilization >= [lindex $utilization_window 0] && $utilization <= [lindex $utilization_window 1]}]
 }
 
 set handle [open $report_path w]
@@ -505,6 +517,80 @@ puts $handle [join $lines \n]
 close $handle
 if {$failures} {
   puts "measure_targets: $failures of [llength $lines] targets missed, see $report_path"
+} else {
+  puts "measure_targets: [llength $lines] targets met, see $report_path"
+}
+
+# hand-off report
+# The report is written only when each of its figures was measured. A missed
+# limit is shown in it and does not stop the hand-off, which goes on from the
+# best routed database.
+if {$handoff_path ne ""} {
+  file delete $handoff_path
+  set unmeasured {}
+  foreach target {"capture offsets" "pattern lanes" "core_clk insertion" "tx_fclk insertion"} {
+    if {![dict exists $results $target] || [string match "cannot measure*" [lindex [dict get $results $target] 0]]} {
+      lappend unmeasured $target
+    }
+  }
+  if {[llength $unmeasured]} {
+    puts "measure_targets: no hand-off report, [join $unmeasured {, }] could not be measured"
+    exit 1
+  }
+
+  proc verdict {value limit} {
+    return [expr {$value <= $limit ? "PASS" : "FAIL"}]
+  }
+  set text [list "$design timing at the ports and clock pins" ""]
+  lappend text "Measured on $db_path with the parasitics of $spef_path, in func mode" \
+    "with the SS libraries and the derates of the block's SDC. Times are in ps." ""
+
+  lappend text "Capture lanes. The sampling offset of a capture flop is the clock arrival" \
+    "at CK less the data arrival at D, both counted from their pins at the same" \
+    "rx_fclk edge. The spread is taken among late and among early arrivals, and" \
+    "the larger counts." ""
+  lappend text [format "%-6s %5s %22s %12s %12s %8s %6s  %s" lane flops "late offsets" "late spread" "early spread" spread limit verdict]
+  foreach lane $lanes {
+    lassign [dict get $handoff capture $lane] count low high late early
+    set spread [expr {max($late, $early)}]
+    lappend text [format "%-6s %5d %22s %12.1f %12.1f %8.1f %6.0f  %s" $lane $count "[ps $low] to [ps $high]" \
+      $late $early $spread $lane_limit [verdict $spread $lane_limit]]
+  }
+  lassign [dict get $handoff capture all] count low high overall
+  lappend text [format "%-6s %5d %22s %12s %12s %8.1f %6.0f  %s" all $count "[ps $low] to [ps $high]" "" "" \
+    $overall $capture_limit [verdict $overall $capture_limit]] ""
+
+  lappend text "Pattern lanes. The arrival at each pin is that of data launched at the" \
+    "rising edge of tx_fclk, counted from the core_clk pin. The forwarded clock" \
+    "leaves from the same tree, so the spread of a lane is its skew to tx_fclk." ""
+  lappend text [format "%-6s %5s %22s %12s %12s %8s %6s  %s" lane pins "late arrivals" "late spread" "early spread" spread limit verdict]
+  foreach lane $lanes {
+    lassign [dict get $handoff pattern $lane] count low high late early
+    set spread [expr {max($late, $early)}]
+    lappend text [format "%-6s %5d %22s %12.1f %12.1f %8.1f %6.0f  %s" $lane $count "[ps $low] to [ps $high]" \
+      $late $early $spread $pattern_limit [verdict $spread $pattern_limit]]
+  }
+  lappend text ""
+
+  lappend text "Clock insertion, the latest arrival from the core_clk pin at the northeast" \
+    "corner." ""
+  lappend text [format "%-10s %9s %6s  %-7s  %s" clock insertion limit verdict "where"]
+  lassign [dict get $handoff core_clk] late pin count macros
+  lappend text [format "%-10s %9.1f %6.0f  %-7s  %s" core_clk $late $insertion_limit [verdict $late $insertion_limit] \
+    "$pin, latest of $count sinks of which $macros are SRAM clock pins"]
+  lassign [dict get $handoff tx_fclk] worst flops count rise fall
+  lappend text [format "%-10s %9.1f %6.0f  %-7s  %s" tx_fclk $worst $divided_limit [verdict $worst $divided_limit] \
+    "through the divider, [ps $flops] at the latest of $count flops, [ps $rise] and [ps $fall] at the tx_fclk port rising and falling"]
+  lappend text "" "The SRAM views of the kit are typical-only, so the core_clk insertion, which" \
+    "includes the SRAM clock pins, is an estimate."
+
+  set handle [open $handoff_path.tmp w]
+  puts $handle [join $text \n]
+  close $handle
+  file rename -force $handoff_path.tmp $handoff_path
+  puts "measure_targets: hand-off report written to $handoff_path"
+  exit 0
+}
+if {$failures} {
   exit 1
 }
-puts "measure_targets: [llength $lines] targets met, see $report_path"

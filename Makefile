@@ -72,12 +72,16 @@ signoff-function:
 signoff-early: $(OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.odb
 
-# small layout picture for the README, drawn from the latest database given
-PICTURE_DB ?= $(OUT)/3_place.odb
+# small layout pictures of a final database, the floorplan view for the
+# README and the routed view
+PICTURE_DB ?= $(OUT)/6_final.odb
+PICTURE_FILE ?= doc/images/monsoon_lbc.png
+PICTURE_ROUTED ?= doc/images/monsoon_lbc_routed.png
+PICTURE_WIDTH ?= 560
 .PHONY: picture
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=doc/images/monsoon_lbc.png \
-	  openroad -no_init -threads 1 -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE_FILE=$(PICTURE_FILE) PICTURE_ROUTED=$(PICTURE_ROUTED) \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -no_init -threads 1 -gui -exit scripts/layout_picture.tcl
 
 # floorplan and scan targets on a placed database
 # CHECK_DB names the database and CHECK_STAGE the stage that wrote it, which

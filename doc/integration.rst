@@ -1,12 +1,147 @@
 Monsoon-LBC integration
 =======================
 
-Monsoon-LBC is delivered as one flat ASAP7 hard macro, ``monsoon_lbc``, of
-141.10 by 211.68 um (core 136.78 by 207.36 um). It sits between the
-transmit and receive front-ends on its west edge, the precompensator and the receive corrector on its south
-edge, and the fabric on its east edge. Firmware drives it over AHB-Lite.
-Register and port behaviour is defined in the interface specification, and
-pin sides and layers in the specification, section Ports.
+Monsoon-LBC is delivered as one flat ASAP7 hard macro, ``monsoon_lbc``. It
+sits between the transmit and receive front-ends on its west edge, the
+precompensator and the receive corrector on its south edge, and the fabric
+on its east edge. The DSP clock spine reaches it at the north-east corner.
+Firmware drives it over AHB-Lite. Register and port behaviour is defined in
+the interface specification.
+
+Figures that change from run to run are given in tables, each with the run
+that measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - die (LEF ``SIZE``)
+     - 141.102 x 211.68 um
+     - r08
+   * - core, at 2.16 um from each die edge
+     - 136.782 x 207.36 um
+     - r08
+   * - signal pins
+     - 452
+     - r08
+   * - supply pins
+     - VDD and VSS straps on M8 and M9 in the LEF, on M9 in the DEF and GDS
+     - r08
+
+Pins
+----
+
+Signal pins lie on the die edge, on M4 on the west and east edges and on M5
+on the south and north edges. The span is that of the pin centres along the
+edge, measured from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span (um, r08)
+   * - capture lane XI (``cap_xi_data``, ``cap_xi_valid``)
+     - 33
+     - west
+     - M4
+     - y 3.804 to 34.524
+   * - ``rx_rst_n``
+     - 1
+     - west
+     - M4
+     - y 36.108
+   * - capture lane XQ
+     - 33
+     - west
+     - M4
+     - y 37.740 to 68.460
+   * - ``rx_fclk``
+     - 1
+     - west
+     - M4
+     - y 70.092
+   * - capture lane YI
+     - 33
+     - west
+     - M4
+     - y 71.724 to 102.444
+   * - capture lane YQ
+     - 33
+     - west
+     - M4
+     - y 105.660 to 136.380
+   * - pattern lane XI (``pat_xi_data``, ``pat_xi_valid``)
+     - 33
+     - west
+     - M4
+     - y 139.260 to 154.620
+   * - pattern lane XQ
+     - 33
+     - west
+     - M4
+     - y 157.164 to 172.524
+   * - ``tx_fclk``
+     - 1
+     - west
+     - M4
+     - y 173.772
+   * - pattern lane YI
+     - 33
+     - west
+     - M4
+     - y 175.020 to 190.380
+   * - pattern lane YQ
+     - 33
+     - west
+     - M4
+     - y 192.924 to 208.284
+   * - transmit coefficients (``coef_tx_*``)
+     - 36
+     - south
+     - M5
+     - x 51.276 to 78.156
+   * - receive coefficients (``coef_rx_*``)
+     - 36
+     - south
+     - M5
+     - x 80.028 to 106.908
+   * - AHB-Lite (``h*``, ``irq``), with ``hclk`` at y 103.740
+     - 93
+     - east
+     - M4
+     - y 57.276 to 154.428
+   * - ``scan_out``, ``scan_in``, ``scan_en``
+     - 17
+     - north
+     - M5
+     - x 125.148 to 135.900
+   * - ``test_mode``
+     - 1
+     - north
+     - M5
+     - x 136.572
+   * - ``core_rst_n``
+     - 1
+     - north
+     - M5
+     - x 137.244
+   * - ``core_clk``
+     - 1
+     - north
+     - M5
+     - x 139.932, beyond the core's east edge
+
+Within a lane, data bit 0 is at the south end and the valid pin at the north
+end. A coefficient channel runs from west to east as valid, address, data
+and ready. The AHB pins run from ``hrdata[0]`` at the south to
+``hwdata[31]`` at the north, and the north group from ``scan_out[0]`` in the
+west to ``core_clk`` in the east. Each capture lane's pins lie beside its own
+pair of capture SRAMs, so the front-end should keep the same lane order.
 
 Clocks
 ------
@@ -15,39 +150,115 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - Edge
+     - Direction
      - Frequency
-     - Provided by
-     - Notes
+     - Source
+     - Relation
    * - ``core_clk``
-     - northeast corner
+     - in
      - 1.0 GHz
      - DSP clock spine
-     - insertion inside the block is at most 350 ps from this pin
+     - main clock
+   * - ``tx_fclk``
+     - out
+     - 500 MHz
+     - ``core_clk`` divided by 2 in the block
+     - synchronous to ``core_clk``, forwarded with the pattern data
    * - ``rx_fclk``
-     - west
+     - in
      - 500 MHz
      - receive front-end, forwarded with the capture data
-     - asynchronous in phase, frequency-locked to ``tx_fclk`` in loopback
+     - asynchronous to ``core_clk``, frequency-locked to ``tx_fclk`` in
+       loopback
    * - ``hclk``
-     - east
+     - in
      - 250 MHz
      - fabric
-     - asynchronous
-   * - ``tx_fclk`` (output)
-     - west
-     - 500 MHz
-     - the block, ``core_clk`` divided by 2
-     - forwarded with the pattern data
+     - asynchronous to every other clock
 
-The chip balances its spine to the ``core_clk`` pin. The block's own
-insertion delay from that pin, and the per-lane spreads at the capture flops
-and the pattern pins, are given in the timing report from the final
-database. The calibration relies on ``rx_fclk`` having exactly the frequency
-of ``tx_fclk`` during loopback, which holds when the receive front-end
-recovers its clock from the looped-back signal or derives it from the same
-reference. A frequency offset would move the received pattern through the
-capture windows from one phase to the next.
+The chip balances its spine to the ``core_clk`` pin. Inside the block,
+signals cross between ``core_clk``, ``rx_fclk`` and ``hclk`` only through
+synchronizers with held data and through the two-clock capture SRAMs, so
+the chip needs no phase relation between them. The calibration relies on ``rx_fclk`` having exactly the frequency of
+``tx_fclk`` during loopback, which holds when the receive front-end recovers
+its clock from the looped-back signal or derives it from the same reference.
+A frequency offset would move the received pattern through the capture
+windows from one phase to the next.
+
+Each interface is timed at the block's pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Reference
+     - Outside the block
+   * - capture inputs ``cap_*``
+     - rising edge of ``rx_fclk`` at its pin
+     - data changes no sooner than 250 ps and is settled by 1,000 ps after
+       the edge
+   * - pattern outputs ``pat_*``
+     - falling edge of ``tx_fclk`` at its pin
+     - the front-end needs 700 ps of setup and 300 ps of hold
+   * - coefficient outputs
+     - ``core_clk``
+     - 500 ps output delay
+   * - coefficient inputs (``coef_*_ready``)
+     - ``core_clk``
+     - 450 ps input delay
+   * - AHB inputs and outputs
+     - ``hclk``
+     - 1.8 ns input and output delay
+
+The block launches ``pat_*_data`` and ``pat_*_valid`` on the rising edge of
+``tx_fclk`` and forwards ``tx_fclk`` from the same clock tree. The front-end
+samples on the falling edge, 1,000 ps later, so data may change at the pins
+from 700 ps before to 300 ps after each rising edge. The 33 pins of each
+lane lie within 40 ps of each other, and the front-end must keep its own
+routing of each lane matched to the forwarded clock, because the window is
+defined at the block's pins.
+
+Every capture pin feeds one flop through its port buffer with no other
+logic, and the 33 flops of a lane sample within 20 ps of each other, all 132
+within 60 ps. The budgets of the coefficient and AHB ports are set in the
+block against the mean clock arrival at its registers, and the hand-off SDC
+fixes that reference to one register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured at SS
+     - Limit
+     - Value
+     - Run
+   * - ``core_clk`` insertion from the corner pin
+     - 350 ps
+     - 347.4 ps
+     - r08
+   * - ``tx_fclk`` insertion through the divider
+     - 420 ps
+     - 403.4 ps
+     - r08
+   * - spread of the 33 pins of one pattern lane
+     - 40 ps
+     - 35.9 ps (YQ)
+     - r08
+   * - sampling offset spread in one capture lane
+     - 20 ps
+     - 12.1 ps (YI)
+     - r08
+   * - sampling offset spread over all capture lanes
+     - 60 ps
+     - 14.4 ps
+     - r08
+   * - mean clock arrival at the registers, ``core_clk``, ``rx_fclk``,
+       ``hclk``
+     -
+     - 290.6, 198.2, 134.1 ps
+     - r08
+
+Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
+among them, is an estimate, because the kit's SRAM views are typical-only.
 
 Resets
 ------
@@ -162,59 +373,39 @@ receiver can be left with a mix of new and old taps after outcome
 COEF_TIMEOUT or ABORTED, and firmware must then either run a new calibration
 or restore the previous taps by its own means.
 
-Pattern port and forwarded clock
---------------------------------
+Pattern and capture ports
+-------------------------
 
-The block launches ``pat_*_data`` and ``pat_*_valid`` on the rising edge of
-``tx_fclk`` and forwards ``tx_fclk`` with them. The transmit front-end
-samples on the falling edge of the forwarded clock. At the block's pins data
-is stable at least 700 ps before and 300 ps after that falling edge, and
-the 33 pins of each lane lie within 40 ps of each other. The front-end must
-keep its own routing of each lane matched to the forwarded clock, because
-the window is defined at the block's pins.
+All four pattern lanes send the same beat at the same time, beats 0 to 255
+of the pattern in order and repeating while ``pat_*_valid`` is 1. After
+ALIGN, valid may drop for some beats while the pattern restarts at beat 0.
 
-All four lanes send the same beat at the same time, beats 0 to 255 of the
-pattern in order and repeating while ``pat_*_valid`` is 1. After ALIGN,
-valid may drop for some beats while the pattern restarts at beat 0.
+``cap_*_valid`` must be 1 on all four capture lanes for every beat of a
+capture window, because a gap ends the calibration with outcome
+CAPTURE_GAP.
 
-Capture port
-------------
+Scan test
+---------
 
-The receive front-end launches ``cap_*_data`` and ``cap_*_valid`` on the
-rising edge of ``rx_fclk``. At the block's pins data must change no sooner
-than 250 ps and be settled by 1,000 ps after that edge. Every pin feeds a
-flop with no logic in front. ``cap_*_valid`` must be 1 on all four lanes for
-every beat of a capture window, because a gap ends the calibration with
-outcome CAPTURE_GAP.
+Every flop except those of the reset synchronizers and the clock divider is
+on one of 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. A shift
+runs as follows:
 
-Scan and test mode
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Use
-   * - ``test_mode``
-     - static 1 during scan test, 0 in functional use
-   * - ``scan_en``
-     - 1 during shift
-   * - ``scan_in[7:0]``
-     - inputs of the 8 scan chains
-   * - ``scan_out[7:0]``
-     - outputs of the 8 scan chains
-
-In test mode every flop runs on ``core_clk``, the ``rx_fclk`` and ``hclk``
-pins are not used, ``tx_fclk`` forwards ``core_clk`` and the SRAMs are
-disabled. ``core_rst_n`` and ``rx_rst_n`` must stay deasserted through the
-shift. Shift is timed at 100 MHz. The reset synchronizers and the clock
-divider are not on the chains. In the RTL ``scan_out`` reads 0, and it is
-driven only in the netlist after scan insertion.
+1. ``test_mode`` is held at 1 for the whole test. Every flop then runs on
+   ``core_clk`` through the test clock muxes, ``tx_fclk`` forwards
+   ``core_clk``, the SRAMs are disabled, and ``rx_fclk`` and ``hclk`` are
+   not used.
+2. ``core_rst_n`` and ``rx_rst_n`` are held deasserted (1) through the
+   shift.
+3. ``scan_en`` is set to 1, and ``core_clk`` shifts the chains at up to
+   100 MHz.
 
 The chains are stitched by placement, one clock tree after another, with a
-lockup latch wherever a chain passes from one tree to the next. Every scan
-flop inverts from SI to its output, so a chain with an odd number of flops
-inverts.
+lockup latch wherever a chain passes from one tree to the next. The scan
+flop (SDFH) inverts from SI to its output, so a chain with an odd number of
+flops inverts and ``scan_out`` then gives the complement of the bit shifted
+in. In the RTL ``scan_out`` reads 0, and it is driven only in the netlist
+after scan insertion.
 
 .. list-table::
    :header-rows: 1
@@ -223,37 +414,89 @@ inverts.
      - Flops
      - Lockup latches
      - ``scan_out`` against ``scan_in``
-   * - 0 and 4
+     - Run
+   * - 0
      - 1,106
-     - 3 in chain 0, none in chain 4
-     - same polarity
-   * - 1, 2, 3, 5, 6 and 7
-     - 1,107
-     - none
+     - 3
+     - same
+     - r08
+   * - 4
+     - 1,106
+     - 0
+     - same
+     - r08
+   * - 1, 2, 3, 5, 6, 7
+     - 1,107 each
+     - 0
      - inverted
+     - r08
 
-A load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The flow
-writes the order of each chain to ``scan_chains.txt`` beside the final
+A full load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The
+flow writes the order of every chain to ``scan_chains.txt`` beside the final
 database.
 
-Power
------
+Supply
+------
 
-The block is supplied through M5, M6 and M7 straps and an M8 and M9 mesh at
-a 10.8 um pitch from its M9 pins. Static IR
-drop inside the block is held to 3% per rail, 19 mV at the 0.63 V SS supply,
-counting 2 mW for each of the 19 SRAMs (38 mW). The logic power is taken
-from the activity of the workload bench run and is to be measured. The chip
-grid's own drop adds to the block's, so the chip budget must leave the block
-its 3%. Signals route inside the block on M2 to M7.
+The block is supplied through its M9 pins, which are vertical straps 1.6 um
+wide at a 10.8 um pitch, VDD and VSS alternating 5.4 um apart. Below them an
+M8 mesh of 1.6 um straps at 10.8 um, M7 straps of 0.544 um at 10.8 um, and
+M5 and M6 straps at 5.4 um reach the cell rails on M1 and M2. The SRAMs take
+their supply from the M5 straps. Signals route inside the block on M2 to M7,
+which the LEF blocks over the whole outline. M8 and M9 carry only the
+supply straps, so the chip may run no signal over the block on those layers
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - Centres (um)
+     - Length (um)
+     - Run
+   * - VDD
+     - 12
+     - x 11.56 to 130.36
+     - y 2.151 to 209.529
+     - r08
+   * - VSS
+     - 13
+     - x 6.16 to 135.76
+     - y 2.151 to 210.16
+     - r08
+
+The specification limits static IR drop to 3% per rail, measured from the
+block's own M9 pins and counting 2 mW for each of the 19 SRAMs. The drop in
+the chip grid adds to it, so the chip's budget must leave the block its 3%
+on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Worst drop
+     - Run
+   * - VDD
+     - 3%
+     - 2.99%, at the tap SRAMs
+     - r08, sign-off
+   * - VSS
+     - 3%
+     - 2.73%
+     - r08, sign-off
+
+The analysis takes the logic power from the activity of the workload bench
+run, 116.0 mW in all with the SRAMs on r08. Both drops are estimates,
+because an SRAM's power is only what its Liberty view and the 2 mW allowance
+state. VDD leaves no margin within the block's share.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds each view from the final database into
-``build/monsoon_lbc/handoff/`` and reads each one back. The timing models are
-written one mode and one corner (SS, TT, FF) to a session, with no driving
-cell on the inputs.
+``build/monsoon_lbc/handoff/`` and reads each one back.
 
 .. list-table::
    :header-rows: 1
@@ -261,34 +504,57 @@ cell on the inputs.
    * - View
      - Content
    * - GDS
-     - layout of the block
+     - layout of the block with the kit's standard cells merged in
    * - LEF
-     - abstract with pins, blockages and the M9 supply pins
+     - abstract of class BLOCK with the signal pins, the VDD and VSS straps
+       on M8 and M9 as supply pins and a blockage over the whole outline on
+       M1 to M7
    * - Liberty
-     - timing models for the func and shift modes
+     - one timing model for each mode (func, shift) and corner (SS, TT, FF),
+       written from the final database and its SPEF with that corner alone
+       loaded and with zero drive on every input
    * - SDC
-     - constraints for the func and shift modes
+     - the constraints of each mode as OpenSTA writes them back after
+       reading them on the final database at SS, with the written reason of
+       every exception
    * - netlist
-     - scan-inserted Verilog netlist
+     - scan-inserted Verilog netlist of the final database
    * - SPEF
-     - extracted parasitics
+     - parasitics extracted from the final database
+   * - report
+     - the spread of each capture lane's sampling offsets and of each
+       pattern lane's pins, the ``core_clk`` insertion from the corner pin
+       and the ``tx_fclk`` insertion through the divider, at SS in func mode
 
-The hand-off also includes the report of the per-lane spread at the capture
-flops and the pattern pins and of the ``core_clk`` insertion delay from the
-corner pin (``make measure``). The Liberty and the timing figures rest on
-typical-only SRAM models and are therefore estimates.
+The block's own SDC sources a helper of the sign-off tool that places each
+port budget against the mean clock arrival of the built tree. The hand-off
+SDC has those budgets resolved, each against the clock pin of the register
+nearest that mean, so it reads in OpenSTA with no helper and no flag.
 
-The timing models leave out what OpenSTA's model writer cannot follow, and
-the integrator must time these paths from the netlist and SPEF instead:
+The views leave out the following, and the chip must cover it from the
+netlist and SPEF or by other means:
 
-* The pattern outputs ``pat_*`` have no arcs in the func models, because
-  the writer does not follow the clock divided inside the block.
-* ``tx_fclk`` has no arc in either mode. The writer gives it arcs related
-  to itself, which OpenSTA rejects, and those are removed.
-* In the shift models six ``scan_in`` and six ``scan_out`` ports have no
+* The SRAMs have no layout in the kit, so their cells are empty in the GDS.
+* Every arc through an SRAM rests on the kit's typical-only views, at every
+  corner, and is an estimate.
+* The models list VDD and VSS as plain inputs.
+* In the r08 models the pattern outputs ``pat_*`` have no arcs in func, and
+  ``tx_fclk`` has none in either mode. The pattern window is closed inside
+  the block against the forwarded clock at its pins, as the report shows.
+* In the r08 shift models six ``scan_in`` and six ``scan_out`` ports have no
   arcs. Their chains start or end behind a clock gate whose test enable is
   held at 1, and OpenSTA passes no clock edge through such a gate.
+* ``test_mode`` and ``scan_en`` are constant in each mode and have no arcs,
+  nor have ``rx_fclk`` and ``hclk`` in shift, where they are not used, and
+  ``htrans[0]``, which the slave does not read.
+* Only the shift is timed in test mode. The capture cycle of a scan test
+  has no constraints of its own.
 
-The SDC files are the block's own. They source the sign-off helper that
-sets each port budget against the mean clock arrival, so they are read with
-the netlist, the SPEF and the corner's libraries loaded.
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off state of the views
+   * - r08
+     - SIGNOFF OPEN, on hold in shift from the capture inputs to the 132
+       capture flops (-78.9 ps at SS)

@@ -218,6 +218,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(OUT)/6_final.odb CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory prove-shift PROVE_DB=$(OUT)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \

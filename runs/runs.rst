@@ -97,3 +97,13 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 0 deck markers
      - 8,982
      - 52.2%
+   * - r09
+     - flow of 7fbbe44
+     - first detailed-route pass, stopped
+     - +45.0 (placed), +13.9 (global route)
+     - 0
+     - +2.1 ps at FF after the clock stage
+     - 0
+     - not run
+     - 9,163 after the clock stage
+     - 54.2% after the clock stage

@@ -61,7 +61,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 .PHONY: ci model-test signoff-function signoff-early
-ci: model-test signoff-function place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck signoff-early
+ci: model-test signoff-function place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early
 
 model-test:
 	python3 -m pytest -q model
@@ -92,7 +92,7 @@ CHECK_OUT := build/checks
 CHECK_FLOORPLAN := openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl
 BAD_TARGETS := utilization "macro orientation" "pin sides" "signal layers" "scan enable" "scan chains"
 
-.PHONY: check-floorplan check-floorplan-bad reset-xcheck
+.PHONY: check-floorplan check-floorplan-bad
 
 check-floorplan: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_FLOORPLAN)
@@ -142,19 +142,6 @@ prove-shift-bad: $(PROVE_DB)
 	done; \
 	echo "prove-shift-bad: PASS, each bad database fails its part of the proof"
 
-# four-state reset simulation
-# Icarus has no concurrent assertions, so -gno-assertions leaves them out. The
-# kit models are read as libraries, so only the cells that the RTL
-# instantiates are compiled.
-RESET_XCHECK_OUT := build/reset_xcheck
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-
-reset-xcheck:
-	@mkdir -p $(RESET_XCHECK_OUT)
-	iverilog -g2012 -gno-assertions -s reset_xcheck_tb -o $(RESET_XCHECK_OUT)/reset_xcheck.vvp \
-	  tests/reset_xcheck/reset_xcheck_tb.sv -c $(RTL_LIST) tb/macros/*.v \
-	  $(addprefix -l ,$(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v))
-	vvp -N $(RESET_XCHECK_OUT)/reset_xcheck.vvp
 
 # clock tree, routing and final views
 # ROUTE_VIOLATIONS lets a routed database with that many detailed-route
@@ -222,6 +209,7 @@ signoff: final
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-final || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -25,15 +25,17 @@ module reset_xcheck_tb;
   end
 
   // inputs held idle
+  // Data and address inputs are unknown whenever the protocol leaves them
+  // free, so that no control output can settle only because they are 0.
   logic        core_rst_n = 1'b1;
   logic        rx_rst_n = 1'b1;
   logic        hresetn = 1'b1;
   logic        hsel = 1'b0;
-  logic [15:0] haddr = '0;
-  logic [1:0]  htrans = '0;
-  logic        hwrite = 1'b0;
-  logic [2:0]  hsize = 3'd2;
-  logic [31:0] hwdata = '0;
+  logic [15:0] haddr = 'x;
+  logic [1:0]  htrans = 'x;
+  logic        hwrite = 1'bx;
+  logic [2:0]  hsize = 'x;
+  logic [31:0] hwdata = 'x;
   logic        hready;
 
   wire         tx_fclk;
@@ -64,10 +66,10 @@ module reset_xcheck_tb;
     .core_rst_n    (core_rst_n),
     .rx_fclk       (rx_fclk),
     .rx_rst_n      (rx_rst_n),
-    .cap_xi_data   (32'd0),
-    .cap_xq_data   (32'd0),
-    .cap_yi_data   (32'd0),
-    .cap_yq_data   (32'd0),
+    .cap_xi_data   (32'bx),
+    .cap_xq_data   (32'bx),
+    .cap_yi_data   (32'bx),
+    .cap_yq_data   (32'bx),
     .cap_xi_valid  (1'b0),
     .cap_xq_valid  (1'b0),
     .cap_yi_valid  (1'b0),
@@ -104,9 +106,27 @@ module reset_xcheck_tb;
     .irq           (irq),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (8'd0),
+    .scan_in       (8'bx),
     .scan_out      (scan_out)
   );
+
+  // internal resets, from the last stage of each synchronizer
+  wire core_rst;
+  wire tx_rst;
+  wire rx_rst;
+
+`ifdef NETLIST
+  assign core_rst = !dut.\u_core_reset.stage[1]$_DFF_P_ .QN;
+  assign tx_rst = !dut.\u_tx_reset.stage[1]$_DFF_P_ .QN;
+  assign rx_rst = !dut.\u_rx_reset.stage[1]$_DFF_P_ .QN;
+`else
+  assign core_rst = dut.core_rst;
+  assign tx_rst = dut.tx_rst;
+  assign rx_rst = dut.rx_rst;
+`endif
+
+  // registers that drive control points, written from the netlist
+  `include "registers.svh"
 
   // results
   int    faults = 0;
@@ -116,13 +136,19 @@ module reset_xcheck_tb;
   bit    coef_seen = 1'b0;
   string step = "power-up";
 
+  // An unknown that is found once is found on every sample after it, so the
+  // run ends at 10 faults rather than waiting out the AHB time-outs.
   task automatic fault(string message);
     faults++;
-    if (faults <= 10) begin
-      $display("%t  FAIL %s: %s", $realtime, step, message);
+    $display("%t  FAIL %s: %s", $realtime, step, message);
+    if (faults >= 10) begin
+      $display("reset_xcheck: FAIL, stopped after %0d faults in %0d samples and %0d reads", faults, samples, reads);
+      $stop(0);
     end
   endtask
 
+  // In the netlist scan_out carries the last flop of each chain, which may be
+  // a data flop without a reset, so it is no control output in func mode.
   function automatic string unknown_outputs();
     string names = "";
     if ($isunknown(hreadyout)) names = {names, " hreadyout"};
@@ -135,7 +161,6 @@ module reset_xcheck_tb;
     if ($isunknown(pat_yi_valid)) names = {names, " pat_yi_valid"};
     if ($isunknown(pat_yq_valid)) names = {names, " pat_yq_valid"};
     if ($isunknown(tx_fclk)) names = {names, " tx_fclk"};
-    if ($isunknown(scan_out)) names = {names, " scan_out"};
     // pattern data is 0 while the pattern is stopped
     if ($isunknown(pat_xi_data)) names = {names, " pat_xi_data"};
     if ($isunknown(pat_xq_data)) names = {names, " pat_xq_data"};
@@ -147,6 +172,18 @@ module reset_xcheck_tb;
     return names;
   endfunction
 
+  function automatic int count_names(string names);
+    int count = 0;
+    for (int i = 0; i < names.len(); i++) begin
+      if (names[i] == " ") count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string unknown_controls();
+    return {unknown_feeders(), unknown_enable()};
+  endfunction
+
   task automatic check_outputs();
     string names;
     samples++;
@@ -154,11 +191,24 @@ module reset_xcheck_tb;
     if (names != "") begin
       fault({"unknown:", names});
     end
+    names = unknown_controls();
+    if (names != "") begin
+      fault({"unknown control:", names});
+    end
+  endtask
+
+  task automatic check_state();
+    string names;
+    samples++;
+    names = unknown_state();
+    if (names != "") begin
+      fault({"unknown state:", names});
+    end
   endtask
 
   // every change of an output and every core_clk edge while checking
   always @(hreadyout or hresp or irq or coef_tx_valid or coef_rx_valid or pat_xi_valid or pat_xq_valid
-           or pat_yi_valid or pat_yq_valid or tx_fclk or scan_out or pat_xi_data or pat_xq_data
+           or pat_yi_valid or pat_yq_valid or tx_fclk or pat_xi_data or pat_xq_data
            or pat_yi_data or pat_yq_data or coef_tx_addr or coef_tx_data or coef_rx_addr or coef_rx_data) begin
     if (checking) begin
       check_outputs();
@@ -188,11 +238,11 @@ module reset_xcheck_tb;
   task automatic wait_for_release();
     realtime start;
     start = $realtime;
-    while (!(dut.core_rst === 1'b0 && dut.tx_rst === 1'b0 && dut.rx_rst === 1'b0 && hresetn === 1'b1)) begin
+    while (!(core_rst === 1'b0 && tx_rst === 1'b0 && rx_rst === 1'b0 && hresetn === 1'b1)) begin
       @(posedge core_clk);
       if ($realtime - start > RELEASE_TIMEOUT) begin
         fault($sformatf("internal resets not released after %0.0f ns (core %b, tx %b, rx %b)",
-          RELEASE_TIMEOUT, dut.core_rst, dut.tx_rst, dut.rx_rst));
+          RELEASE_TIMEOUT, core_rst, tx_rst, rx_rst));
         return;
       end
     end
@@ -213,10 +263,17 @@ module reset_xcheck_tb;
       if (names != "") begin
         $display("%t  note: unknown at the end of the reset:%s", $realtime, names);
       end
+      $display("%t  note: %0d of %0d controls and %0d of %0d state registers unknown at the end of the reset",
+               $realtime, count_names(unknown_controls()), FEEDERS_CHECKS + ENABLE_CHECKS,
+               count_names(unknown_state()), STATE_CHECKS);
     end else begin
       samples++;
       if (names != "") begin
         fault({"unknown at the end of the reset:", names});
+      end
+      names = unknown_controls();
+      if (names != "") begin
+        fault({"unknown control at the end of the reset:", names});
       end
       if (core && {coef_tx_valid, coef_rx_valid, pat_xi_valid, pat_xq_valid, pat_yi_valid, pat_yq_valid} !== 6'b0) begin
         fault("a coefficient or pattern valid is not 0 in the core reset");
@@ -238,6 +295,7 @@ module reset_xcheck_tb;
     haddr = address;
     htrans = 2'b10;
     hwrite = 1'b0;
+    hsize = 3'd2;
     cycles = 0;
     do begin
       @(posedge hclk);
@@ -245,7 +303,10 @@ module reset_xcheck_tb;
     end while (hreadyout !== 1'b1 && cycles < 100);
     #0.2;
     hsel = 1'b0;
-    htrans = 2'b00;
+    haddr = 'x;
+    htrans = 'x;
+    hwrite = 1'bx;
+    hsize = 'x;
     cycles = 0;
     do begin
       @(posedge hclk);
@@ -275,12 +336,15 @@ module reset_xcheck_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic after_reset(string name);
+  task automatic after_reset(string name, bit judge_state);
     step = name;
     wait_for_release();
     checking = 1'b1;
     check_outputs();
     idle(IDLE_CYCLES);
+    if (judge_state) begin
+      check_state();
+    end
     read_registers();
     idle(100);
   endtask
@@ -289,20 +353,36 @@ module reset_xcheck_tb;
   task automatic reset_alone(string name, bit core, bit rx, bit host);
     step = {name, " reset"};
     pulse_resets(core, rx, host, 1'b1);
-    after_reset({"after the ", name, " reset"});
+    after_reset({"after the ", name, " reset"}, 1'b1);
   endtask
+
+  // Before the first clock edge every listed flop must be unknown, which
+  // shows that nothing was initialised and that each name reaches a live net.
+  initial begin
+    int unknown;
+    #0.1;
+    unknown = count_names({unknown_feeders(), unknown_state()});
+    $display("%0d of %0d listed flops unknown before the first clock edge", unknown, FEEDERS_CHECKS + STATE_CHECKS);
+    if (unknown != FEEDERS_CHECKS + STATE_CHECKS) begin
+      fault("a listed flop is known before the first clock edge");
+    end
+  end
 
   // At power-up the divider may stop before tx_clk makes an edge, which
   // leaves the tx_clk flops undefined through the reset, so outputs are judged
-  // only from the first release on.
+  // only from the first release on. The capture side leaves that reset while
+  // align_toggle is still undefined, and the receive beat counter stays
+  // unknown until the next receive reset or ALIGN, so the state behind the
+  // control flops is judged only after the later resets. The receive reset
+  // comes first for that reason.
   initial begin
     $timeformat(-9, 2, " ns", 12);
     #5.3;
     pulse_resets(1'b1, 1'b1, 1'b1, 1'b0);
-    after_reset("after the power-up reset");
+    after_reset("after the power-up reset", 1'b0);
 
-    reset_alone("core", 1'b1, 1'b0, 1'b0);
     reset_alone("rx", 1'b0, 1'b1, 1'b0);
+    reset_alone("core", 1'b1, 1'b0, 1'b0);
     reset_alone("AHB", 1'b0, 1'b0, 1'b1);
     reset_alone("joint", 1'b1, 1'b1, 1'b1);
     checking = 1'b0;
@@ -311,7 +391,7 @@ module reset_xcheck_tb;
       $display("note: no coefficient valid was asserted, so coefficient address and data were not judged");
     end
     if (faults == 0 && samples > 0) begin
-      $display("reset_xcheck: PASS, %0d samples and %0d reads, no control output unknown after reset", samples, reads);
+      $display("reset_xcheck: PASS, %0d samples and %0d reads, no control point or reset state register unknown after reset", samples, reads);
       $finish(0);
     end else begin
       $display("reset_xcheck: FAIL, %0d faults in %0d samples and %0d reads", faults, samples, reads);

@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam realtime PERIOD = 10.0;
   localparam int CHECKED_CYCLES = 512;
+  localparam int ORDER_CYCLES = 64;
 
   // shift mode
   logic       core_clk = 1'b0;
@@ -176,6 +177,8 @@ module scan_shift_tb;
   // own.
   localparam int FLUSH_CYCLES = 192;
 
+  logic [CHAINS-1:0] stimulus [$];
+
   function automatic logic [CHAINS-1:0] flush(input int cycle);
     if (cycle < 64) begin
       return {CHAINS{cycle[1]}};
@@ -192,9 +195,34 @@ module scan_shift_tb;
     return {1'b0, state[31:1]} ^ (state[0] ? 32'h8020_0003 : 32'h0);
   endfunction
 
+  // chain order
+  // Flop k of a chain, counted from scan_in, holds the bit sent k + 1 edges
+  // earlier, inverted once for every flop ahead of it, and drives QN. Over
+  // ORDER_CYCLES random cycles two swapped flops cannot agree throughout.
+  int order_cycle;
+  int order_checked [CHAINS];
+  int order_wrong [CHAINS];
+  string order_first [CHAINS];
+
+  task automatic check_flop(input int chain, input int position, input logic value, input string name);
+    logic [CHAINS-1:0] sent;
+    logic expected;
+    sent = stimulus[order_cycle - 1 - position];
+    expected = !(sent[chain] ^ position[0]);
+    order_checked[chain]++;
+    if (value !== expected) begin
+      if (order_wrong[chain] == 0) begin
+        order_first[chain] = $sformatf("first at flop %0d (%s) in cycle %0d, expected QN %b, read %b",
+                                       position, name, order_cycle, expected, value);
+      end
+      order_wrong[chain]++;
+    end
+  endtask
+
+  `include "chain_order.svh"
+
   // shift and compare
   string chain_path;
-  logic [CHAINS-1:0] stimulus [$];
   int cycles;
   int longest;
   int checked [CHAINS];
@@ -218,6 +246,11 @@ module scan_shift_tb;
       checked[k] = 0;
       wrong[k] = 0;
       inverted[k] = 0;
+      order_checked[k] = 0;
+      order_wrong[k] = 0;
+      if (listed_flops(k) != length[k]) begin
+        stop($sformatf("the order list has %0d flops in chain %0d, the chain list %0d", listed_flops(k), k, length[k]));
+      end
     end
     cycles = longest + CHECKED_CYCLES;
     $display("scan shift: %0d cycles at %0.1f ns, chain list %s", cycles, PERIOD, chain_path);
@@ -227,6 +260,10 @@ module scan_shift_tb;
     #(PERIOD);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      if (cycle >= cycles - ORDER_CYCLES) begin
+        order_cycle = cycle;
+        check_order();
+      end
       for (int k = 0; k < CHAINS; k++) begin
         logic [CHAINS-1:0] sent;
         logic expected;
@@ -283,8 +320,21 @@ module scan_shift_tb;
                k, length[k], latches[k], parity[k], verdict);
     end
 
+    for (int k = 0; k < CHAINS; k++) begin
+      if (order_checked[k] != ORDER_CYCLES * length[k]) begin
+        failed++;
+        $display("chain %0d  order  FAIL  %0d of %0d flop states checked", k, order_checked[k], ORDER_CYCLES * length[k]);
+      end else if (order_wrong[k] != 0) begin
+        failed++;
+        $display("chain %0d  order  FAIL  %0d of %0d flop states wrong, %s", k, order_wrong[k], order_checked[k],
+                 order_first[k]);
+      end else begin
+        $display("chain %0d  order  PASS  %0d flops in list order over %0d cycles", k, length[k], ORDER_CYCLES);
+      end
+    end
+
     if (failed) begin
-      stop($sformatf("%0d of %0d chains", failed, CHAINS));
+      stop($sformatf("%0d failed results over %0d chains", failed, CHAINS));
     end
     $display("scan shift: PASS, %0d chains", CHAINS);
     $finish;

@@ -11,7 +11,13 @@ for file in "$netlist" "$chains"; do
   fi
 done
 mkdir -p "$work"
-rm -f "$work/scan_shift.vvp" "$work/scan_shift.log"
+rm -f "$work/scan_shift.vvp" "$work/scan_shift.log" "$work/chain_order.svh"
+
+# flops by name, in list order
+if ! tclsh tests/scan_shift/chain_order.tcl "$chains" "$work/chain_order.svh"; then
+  echo "scan shift: FAIL, no order list from $chains"
+  exit 1
+fi
 
 # compile
 # Icarus ignores specify blocks and reports each edge path with ifnone in
@@ -20,7 +26,7 @@ libraries=
 for file in "$models"/*_*.v; do
   libraries="$libraries -l $file"
 done
-timeout 600 iverilog -g2012 -s scan_shift_tb -o "$work/scan_shift.vvp" \
+timeout 600 iverilog -g2012 -s scan_shift_tb -I "$work" -o "$work/scan_shift.vvp" \
   tests/scan_shift/scan_shift_tb.sv "$netlist" tb/macros/*.v "$models/primitives.v" $libraries \
   > "$work/compile.log" 2>&1
 status=$?

@@ -52,6 +52,7 @@ handoff:
 	  fi; \
 	done
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-checks
+	@$(MAKE) --no-print-directory handoff-models
 	$(call handoff_session,manifest,HANDOFF_STEP=manifest HANDOFF_VIEWS="$(HANDOFF_VIEWS)" \
 	  HANDOFF_COMMIT=$$(git rev-parse --short HEAD) HANDOFF_GDS=$(HANDOFF_GDS) \
 	  $(HANDOFF_ENV) tclsh flow/$(BLOCK)/handoff.tcl)

@@ -7,6 +7,19 @@ set work_dir $::env(HANDOFF_WORK)
 set liberty $::env(HANDOFF_LIBERTY)
 set spef $::env(HANDOFF_SPEF)
 
+proc read_file {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc write_file {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 # typical libraries
 # The settings name only the sign-off corners, and the TT files of the kit
 # carry the same names with TT in place of SS.
@@ -38,15 +51,11 @@ proc replace_line {text line replacement} {
   return [join [lreplace $lines $at $at {*}$replacement] \n]
 }
 
-set handle [open $sdc($mode)]
-set text [read $handle]
-close $handle
+set text [read_file $sdc($mode)]
 set text [replace_line $text {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]} \
   {{set_drive 0 [all_inputs]}}]
 set model_sdc $work_dir/${mode}_model.sdc
-set handle [open $model_sdc w]
-puts -nonewline $handle $text
-close $handle
+write_file $model_sdc $text
 
 set ::clock_tree_built 1
 read_constraints $model_sdc
@@ -62,19 +71,254 @@ close $handle
 # model
 set library [file rootname [file tail $liberty]]
 write_timing_model -library_name $library -cell_name $design $liberty.tmp
+set text [read_file $liberty.tmp]
 
 # forwarded clock
-# The model gives the tx_fclk output, on which tx_fclk_out is defined, arcs
+# The writer gives the tx_fclk output, on which tx_fclk_out is defined, arcs
 # from that pin itself, which OpenSTA rejects as timing from an output. They
-# are removed, so tx_fclk is left without arcs like the pattern outputs.
-set handle [open $liberty.tmp]
-set text [read $handle]
-close $handle
+# are removed here and replaced below by an arc from core_clk.
 regsub -all {\n      timing\(\) \{\n        related_pin : "tx_fclk";.*?\n      \}(?=\n)} $text {} text
 if {[string first {related_pin : "tx_fclk"} $text] >= 0} {
   error "$liberty: an arc from tx_fclk is left"
 }
-set handle [open $liberty.tmp w]
-puts -nonewline $handle $text
-close $handle
+
+# pin groups
+proc pin_body {text pin} {
+  set start [string first "\n    pin(\"$pin\") \{\n" $text]
+  if {$start < 0} {
+    error "no pin $pin in the model"
+  }
+  set end [string first "\n    \}\n" $text $start]
+  return [list [expr {$start + 1}] $end]
+}
+
+proc add_arcs {text pin arcs} {
+  lassign [pin_body $text $pin] start end
+  return [string replace $text $end $end "\n$arcs\n"]
+}
+
+proc has_arcs {text pin} {
+  lassign [pin_body $text $pin] start end
+  return [expr {[string first "timing()" [string range $text $start $end]] >= 0}]
+}
+
+# load index of the output tables
+if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} \
+  $text -> index]} {
+  error "$liberty: no load template template_1"
+}
+set loads [split [string map {" " ""} $index] ,]
+
+# latest arrival at a port of paths from one clock edge, relative to that edge
+proc port_arrival {port clock edge transition} {
+  set vertex [lindex [[sta::find_pin $port] vertices] 0]
+  set mark [dict get {rise ^ fall v} $edge]
+  set latest ""
+  set paths [$vertex path_iterator $transition max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> name path_mark]} continue
+    if {$name ne $clock || $path_mark ne $mark} continue
+    set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no $transition arrival at $port from the $edge edge of $clock"
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# delay and slew tables of ports over the template loads
+# edges holds, for each port, the clock and edge that launch its rise and its
+# fall. OpenSTA keeps the insertion of a generated clock across a change of
+# load, so every arrival is searched again at each load. With the SPEF read,
+# a port load below the constraints' 5 fF does not take effect, so the
+# 2.88 fF entry holds the figure at 5 fF, about 2 ps pessimistic.
+proc port_tables {edges loads} {
+  set ports [dict keys $edges]
+  foreach load $loads {
+    set_load $load [get_ports $ports]
+    sta::arrivals_invalid
+    sta::worst_slack_cmd max
+    dict for {port port_edges} $edges {
+      foreach transition {rise fall} clock_edge $port_edges {
+        lappend values($port,$transition) [port_arrival $port {*}$clock_edge $transition]
+        lappend values($port,${transition}_slew) [get_property [get_ports $port] slew_max_$transition]
+      }
+    }
+  }
+  set_load 5 [get_ports $ports]
+  set tables {}
+  foreach port $ports {
+    foreach key {rise rise_slew fall fall_slew} {
+      dict set tables $port $key $values($port,$key)
+    }
+  }
+  return $tables
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_name $port]
+  }
+  return $names
+}
+
+proc table_group {name index values} {
+  set numbers {}
+  foreach value $values {
+    lappend numbers [format %.5f $value]
+  }
+  return "        $name\(template_1) \{\n          index_1(\"$index\");\n          values(\"[join $numbers ,]\");\n        \}\n"
+}
+
+proc arc_group {note related kind index tables} {
+  set group "      timing() \{\n        /* $note */\n        related_pin : \"$related\";\n"
+  if {$kind eq "combinational"} {
+    append group "        timing_sense : positive_unate;\n"
+  }
+  append group "        timing_type : $kind;\n"
+  append group [table_group cell_rise $index [dict get $tables rise]]
+  append group [table_group rise_transition $index [dict get $tables rise_slew]]
+  append group [table_group cell_fall $index [dict get $tables fall]]
+  append group [table_group fall_transition $index [dict get $tables fall_slew]]
+  append group "      \}"
+  return $group
+}
+
+# added arcs
+# The writer leaves out the derates, so the added arcs are measured without
+# them too, and every arc of the model is derated alike at the top.
+foreach kind {cell_delay net_delay} {
+  set_timing_derate -early 1.0 -$kind
+  set_timing_derate -late 1.0 -$kind
+}
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
+
+# latency-free bounds
+# The writer takes the capture clock's insertion off every setup value, also
+# where the constraints bound the path with set_max_delay -ignore_clock_latency
+# (every set_max_delay in them does), which makes such an arc optimistic by
+# the insertion. Where the worst setup path from an input ends at such a bound
+# (the resets, and in func scan_in[0], whose first flop is on hclk), its setup
+# value is set to the check's setup time plus the delay from the port.
+sta::worst_slack_cmd max
+foreach port [all_inputs -no_clocks] {
+  set name [get_name $port]
+  lassign [pin_body $text $name] start end
+  set body [string range $text $start $end]
+  set range [lindex [regexp -inline -indices {timing_type : setup_rising;\n\s*rise_constraint\(scalar\) \{\n\s*values\("[-0-9.]+"\);\n\s*\}\n(?:\s*fall_constraint\(scalar\) \{\n\s*values\("[-0-9.]+"\);\n)?} $body] 0]
+  if {$range eq ""} continue
+  set group [string range $body {*}$range]
+  set transitions {}
+  foreach transition {rise fall} {
+    if {[string first ${transition}_constraint $group] >= 0} {
+      lappend transitions $transition
+    }
+  }
+  set values {}
+  foreach transition $transitions {
+    set path_end [lindex [find_timing_paths -${transition}_from $port -path_delay max] 0]
+    if {$path_end eq "" || ![$path_end is_path_delay]} break
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set start_arrival ""
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {$start_arrival eq "" || [$path arrival] > $start_arrival} {
+        set start_arrival [$path arrival]
+      }
+    }
+    $paths finish
+    lappend values [sta::time_sta_ui [expr {[$path_end margin] + [$path_end data_arrival_time] - $start_arrival}]]
+  }
+  if {[llength $values] != [llength $transitions]} continue
+  foreach transition $transitions value $values {
+    set pattern "(${transition}"
+    append pattern {_constraint\(scalar\) \{\n\s*values\(")[-0-9.]+}
+    regsub $pattern $group "\\1[format %.5f $value]" group
+  }
+  set group [string map [list "timing_type : setup_rising;\n" "timing_type : setup_rising;\n        /* set from STA of the final database, latency-free bound */\n"] $group]
+  set body [string replace $body {*}$range $group]
+  set text [string replace $text $start $end $body]
+  puts "latency-free setup arc on $name: $transitions $values"
+}
+
+if {$mode eq "func"} {
+  # pattern outputs and forwarded clock
+  # The writer relates outputs only to clocks defined on input ports, and
+  # tx_fclk is generated inside the block, so it writes no arc for pat_*. Both
+  # arcs are taken from the latest arrival at the port after a rising edge of
+  # core_clk, which launches tx_fclk, through the divider.
+  set edges {}
+  foreach port [port_names {pat_*}] {
+    dict set edges $port {{tx_fclk rise} {tx_fclk rise}}
+  }
+  dict set edges tx_fclk {{tx_fclk_out rise} {tx_fclk_out fall}}
+  set tables [port_tables $edges $loads]
+  foreach port [port_names {pat_*}] {
+    set arcs [arc_group "added from STA of the final database, latest arrival after core_clk rises" \
+      core_clk rising_edge $index [dict get $tables $port]]
+    set text [add_arcs $text $port $arcs]
+  }
+  set arcs [arc_group "added from STA of the final database, insertion of tx_fclk_out through the divider" \
+    core_clk rising_edge $index [dict get $tables tx_fclk]]
+  set text [add_arcs $text tx_fclk $arcs]
+} else {
+  # forwarded clock
+  # In shift tx_fclk carries core_clk through the test mux, so both edges
+  # follow the same edge of core_clk.
+  set tables [port_tables {tx_fclk {{tx_fclk_out rise} {tx_fclk_out fall}}} $loads]
+  set arcs [arc_group "added from STA of the final database, insertion of tx_fclk_out through the test mux" \
+    core_clk combinational $index [dict get $tables tx_fclk]]
+  set text [add_arcs $text tx_fclk $arcs]
+
+  # scan ports behind clock gates
+  # OpenSTA passes no clock through an ICG whose SE pin is held at 1, so the
+  # flops at some chain ends get no clock while scan_en is constant. A second
+  # model is written with the constant moved from the scan_en port to the SE
+  # pins of the scan flops, which leaves every gate passing its clock, and the
+  # scan ports that lack arcs take theirs from it.
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  set gated_model $work_dir/$library.gates_open.lib
+  write_timing_model -library_name $library -cell_name $design $gated_model
+  set gated_text [read_file $gated_model]
+  if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\);} \
+    $gated_text -> gated_index] || $gated_index ne $index} {
+    error "$gated_model: load template differs from the model"
+  }
+  foreach port [port_names {scan_in[*] scan_out[*]}] {
+    if {[has_arcs $text $port]} continue
+    lassign [pin_body $gated_text $port] start end
+    set body [string range $gated_text $start $end]
+    set first [string first "      timing() \{" $body]
+    if {$first < 0} {
+      error "$gated_model: no arc on $port with the clock gates open"
+    }
+    set arcs [string range $body $first end-1]
+    regsub -all {(\n      timing\(\) \{)} "\n$arcs" "\\1\n        /* added from STA of the final database with the clock gates open */" arcs
+    set text [add_arcs $text $port [string range $arcs 1 end]]
+  }
+}
+
+# every port that is timed has an arc
+set required {tx_fclk}
+if {$mode eq "func"} {
+  lappend required {*}[port_names {pat_*}]
+} else {
+  lappend required {*}[port_names {scan_in[*] scan_out[*]}]
+}
+foreach port $required {
+  if {![has_arcs $text $port]} {
+    error "$liberty: no arc on $port"
+  }
+}
+
+write_file $liberty.tmp $text
 file rename -force $liberty.tmp $liberty

@@ -78,10 +78,13 @@ set crossing_sources [get_cells {
 # SE is held at 1 at every scan flop under these constraints.
 set_false_path -hold -from $crossing_sources -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
 
-# capture inputs in shift
-# Each cap_* bit goes from its pin straight to the D pin of one capture flop,
-# which takes SI while scan_en is held at 1, so no path from these ports is
-# real in shift. The kit's scan flop still checks D without regard to SE, so
-# the paths are cut for setup and hold. make prove-shift proves on the netlist
-# that each cap_* port reaches only D pins of scan flops.
-set_false_path -from [get_ports {cap_*}] -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]
+# data inputs in shift
+# Every scan flop takes SI while scan_en is held at 1, so no path from a
+# capture, coefficient or AHB input to a scan flop's D pin is real in shift.
+# The kit's scan flop still checks D without regard to SE, so those paths are
+# cut for setup and hold (r10 read hold misses of up to 6.8 ps at FF from
+# hwdata). make prove-shift proves on the netlist that D does not reach a
+# scan flop's state with SE high, that SE is held at 1 at every scan flop, and
+# that each cap_* port reaches only the D pin of one scan flop.
+set data_inputs [get_ports {cap_* coef_tx_ready coef_rx_ready hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set_false_path -from $data_inputs -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == D"]

@@ -1065,6 +1065,116 @@ about 7,200 cycles (one correlation of about 8,260 cycles less a capture of
 up to 1,040). The workload bench run reports the figure on its
 ``FIGURE calibration_cycles`` line, and the value is to be measured.
 
+Verification
+------------
+
+Crossing delays
+~~~~~~~~~~~~~~~
+
+The testbench can be built with a simulation model of ``lbc_sync`` whose
+first stage keeps the old value of a changing bit for one more edge, with a
+chance set by ``+sync_jitter`` and seeded from the bench seed.
+``make crossing-test`` runs the crossing and reset tests with this delay at
+50%, some from a random start state, with every reset at its minimum length,
+alone and together. Each crossing case first sets a toggle and then resets
+its domain, so that the reset clears the toggle, and checks that the partner
+domain ignores it. The cases are an ALIGN followed by ``hresetn``, a core
+reset under a read that waits on the core, and a receive reset during
+capture 1. ``make crossing-test-bad`` runs the same test on a copy of the RTL
+with two-stage toggle synchronizers, which must fail with the delay on and
+pass without it. A core reset seen late on the capture side cannot show at
+the ports, because the reset level clears the one early edge before a window
+opens or a done toggle is sent.
+
+Test mode
+~~~~~~~~~
+
+Every macro is disabled in test mode and keeps its output, so a memory
+window returns the same word at every address and throughout a calibration
+run in test mode. A capture that completes in the cycle in which
+CAPTURE_TIMEOUT runs out counts as complete. The testmode run checks this to
+the cycle, because every flop then runs on ``core_clk``.
+
+With ``test_mode`` and ``scan_en`` at 0, the sign-off checks ``rtl`` and
+``equiv`` prove that every register's clock, edge and next state, every
+output and every macro input of the final netlist equal the RTL and the
+synthesized netlist. This covers the three test clock muxes, the scan muxes
+and the SRAM enables. Glitches and delays are left to the timing checks, and
+the power-up state to the gate-level bench runs and the reset simulation.
+
+Mutants
+~~~~~~~
+
+Five mutants of the last function sign-off survive (numbers 9, 96, 98, 100
+and 101). None changes port behaviour that the interface specification
+defines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the ports cannot show it
+   * - 9, a MAC's reset of ``first_a`` removed
+     - every core reset lasts at least two core cycles, and on each of them
+       ``first_a`` takes a ``first_in`` that is already reset
+   * - 96, the capture write enable held on
+     - the write clock gate is already open in every cycle that writes or
+       clears, so the extra edges only reach idle RAM pins
+   * - 98, the solver's row tag not cleared on abort
+     - one extra tap write follows an aborted solve, the tap window is
+       undefined after an error, and the next solve rewrites every tap
+   * - 100, one bit of a cluster's task number inverted
+     - the bit flips every cycle and every marker comes an even number of
+       cycles after ``go``, so each marker sees the right task number
+   * - 101, the Gram RAM enable held on
+     - the RAM reads in extra cycles, but every user samples it at the fixed
+       latency after its own access
+
+Assertions at start
+~~~~~~~~~~~~~~~~~~~
+
+The RTL assertions are disabled by their domain's reset, which reaches the
+flops two clock edges after the reset pin. From a random start state they
+can fire on those first edges (``a_no_write_without_accept`` did in 3 of 6
+random starts), so the testbench switches assertions off until the power-on
+reset has been applied to every domain.
+
+Reset simulation
+~~~~~~~~~~~~~~~~
+
+``make reset-xcheck`` runs a four-state Icarus testbench on the RTL and on
+the synthesized netlist, and ``make reset-xcheck-final`` on the final
+netlist with ``test_mode`` and ``scan_en`` at 0. Each run starts with every
+listed flop unknown and applies the power-up reset, each reset alone and the
+three together, each at 64 ns. Data, address and ``scan_in`` inputs are
+unknown whenever the protocol leaves them free. The control points are the
+``hreadyout``, ``hresp``, ``irq``, ``coef_*_valid``, ``pat_*_valid`` and
+``tx_fclk`` outputs, the enables of every SRAM and clock gate, and the three
+clock mux outputs. The registers checked are listed from the synthesized
+netlist by a cone search: the flops that drive a control point through
+logic, and the flops with a reset that form their next state (303 in all).
+
+RTL simulation takes the else branch of an ``if`` on an unknown condition
+and the default arm of a ``case``, so a missing reset on the AHB transfer
+state passes the RTL run and fails only the netlist run.
+``make reset-xcheck-bad`` shows both kinds of failure. Registers without a
+reset that hold request data are not judged, because they are loaded before
+use. ``scan_out`` carries the last flop of each chain, which has no reset.
+At power-up ``tx_clk`` may not run during the reset, so ``pat_*_valid`` stays
+unknown until the first ``tx_clk`` edges after the release, which the
+interface specification does not yet say.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make scan-shift`` shifts flush patterns and a random sequence through all
+8 chains of the final netlist at 100 MHz and compares ``scan_out`` with
+``scan_in`` for length and polarity. During the last 64 cycles it reads
+every flop of the chain list by name and checks that flop k holds the bit
+sent k + 1 edges earlier, inverted once for every flop ahead of it.
+``make scan-shift-bad`` and ``make scan-order-bad`` fail a broken SI
+connection and two swapped flops.
+
 RTL freeze
 ----------
 

@@ -34,6 +34,120 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# supply straps over the tap SRAMs
+# Current from the tap SRAMs climbs the M7 straps to the nearest M8 strap, and
+# on this outline one VDD M7 strap crossed g_tap[0] (run r10: 3.65% on VDD).
+# A VDD M7 strap is added 2.7 um either side of each VDD M7 strap over them,
+# up to the first VDD M8 strap above them, with the grid's own vias to the M6
+# and M8 VDD straps that it crosses.
+set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
+set straps {}
+set crossings {M6 {} M8 {}}
+set vias {}
+foreach box [$vdd_wire getWires] {
+  if {[$box isVia]} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} continue
+    set bottom [[$via getBottomLayer] getName]
+    if {$bottom in {M6 M7} && ![dict exists $vias $bottom]} {
+      dict set vias $bottom [list $via {*}[$box getViaXY] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    continue
+  }
+  set layer [[$box getTechLayer] getName]
+  if {$layer eq "M7"} {
+    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {$layer in {M6 M8}} {
+    dict lappend crossings $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set taps [lmap name {{g_tap\[0\].u_tap_ram.u_macro} {g_tap\[1\].u_tap_ram.u_macro}} {[$block findInst $name] getBBox}]
+set west [expr {min([[lindex $taps 0] xMin], [[lindex $taps 1] xMin])}]
+set east [expr {max([[lindex $taps 0] xMax], [[lindex $taps 1] xMax])}]
+set top [expr {max([[lindex $taps 0] yMax], [[lindex $taps 1] yMax])}]
+set half_pitch [expr {round(2.7 * $dbu)}]
+set added 0
+foreach strap $straps {
+  lassign $strap x1 y1 x2 y2
+  foreach shift [list -$half_pitch $half_pitch] {
+    set nx1 [expr {$x1 + $shift}]
+    set nx2 [expr {$x2 + $shift}]
+    if {$nx2 < $west || $nx1 > $east} continue
+    # end on the first VDD M8 strap above the SRAMs
+    set end ""
+    foreach m8 [dict get $crossings M8] {
+      lassign $m8 mx1 my1 mx2 my2
+      if {$my1 > $top && $mx1 <= $nx1 && $mx2 >= $nx2 && ($end eq "" || $my2 < $end)} {
+        set end $my2
+      }
+    }
+    odb::dbSBox_create $vdd_wire [$tech findLayer M7] $nx1 $y1 $nx2 $end STRIPE
+    incr added
+    set centre [expr {($nx1 + $nx2) / 2}]
+    foreach layer {M6 M8} bottom {M6 M7} {
+      lassign [dict get $vias $bottom] via via_x via_y vx1 vy1 vx2 vy2
+      set offset_x [expr {$via_x - ($vx1 + $vx2) / 2}]
+      set offset_y [expr {$via_y - ($vy1 + $vy2) / 2}]
+      foreach cross [dict get $crossings $layer] {
+        lassign $cross cx1 cy1 cx2 cy2
+        if {$cx1 > $nx1 || $cx2 < $nx2 || $cy2 <= $y1 || $cy1 >= $end} continue
+        odb::dbSBox_create $vdd_wire $via [expr {$centre + $offset_x}] [expr {($cy1 + $cy2) / 2 + $offset_y}] STRIPE
+      }
+    }
+  }
+}
+puts "supply: $added VDD M7 straps added over the tap SRAMs"
+
+# capture cells at their pins
+# Detailed placement left some capture flops and port buffers far from their
+# pins (cap_xi_valid's flop 34 um away in run r10), which spread a lane's
+# sampling offsets to 27.4 ps. Each such buffer and flop moves back to the
+# row of its pin, next to the west edge.
+set core [$block getCoreArea]
+set moved {}
+foreach port [$block getBTerms] {
+  if {![string match cap_* [$port getName]]} continue
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+  set flop ""
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  foreach inst [list $buffer $flop] column {0.3 1.5} {
+    lassign [$inst getLocation] x y
+    set target_x [expr {[$core xMin] + round($column * $dbu)}]
+    if {abs($y - $pin_y) <= round(1.5 * $dbu) && $x <= [$core xMin] + round(4.0 * $dbu)} continue
+    $inst setPlacementStatus PLACED
+    $inst setLocation $target_x [expr {$pin_y - round(0.135 * $dbu)}]
+    lappend moved $inst
+  }
+}
+puts "eco: [llength $moved] capture cells moved to their pins"
+
+# chain 0 head
+# Chain 0 starts on the hclk tree, which the func constraints keep apart from
+# the scan_in ports, so hold repair never sees scan_in[0] to its first SI pin.
+# In shift it missed hold by 13.3 ps at FF (run r10). Four buffers are added
+# on it, far more than that at FF and nothing against the shift period.
+set head_net [[$block findITerm scan_in_0_port_buffer/Y] getNet]
+foreach iterm [$head_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set head_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found head_x head_y
+  }
+}
+for {set index 0} {$index < 4} {incr index} {
+  insert_buffer -load_pins [get_pins $head_pin] \
+    -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_in_0_hold_$index \
+    -location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
+}
+
 global_route -start_incremental
 repair_hold_with_shift 10
 detailed_placement
@@ -50,7 +164,7 @@ puts "eco: [llength $added] cells added"
 # The nets of every added cell lose their wires, so that the router takes
 # them afresh.
 set touched [dict create]
-foreach inst $added {
+foreach inst [concat $added $moved] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

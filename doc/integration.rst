@@ -18,17 +18,17 @@ that measured it.
      - Value
      - Run
    * - die (LEF ``SIZE``)
-     - 141.102 x 211.68 um
-     - r08
+     - 138.672 x 207.36 um
+     - r10
    * - core, at 2.16 um from each die edge
-     - 136.782 x 207.36 um
-     - r08
+     - 134.352 x 203.04 um
+     - r10
    * - signal pins
      - 452
-     - r08
+     - r10
    * - supply pins
      - VDD and VSS straps on M8 and M9 in the LEF, on M9 in the DEF and GDS
-     - r08
+     - r10
 
 Pins
 ----
@@ -44,7 +44,7 @@ edge, measured from the south-west corner of the die.
      - Pins
      - Edge
      - Layer
-     - Span (um, r08)
+     - Span (um, r10)
    * - capture lane XI (``cap_xi_data``, ``cap_xi_valid``)
      - 33
      - west
@@ -79,62 +79,62 @@ edge, measured from the south-west corner of the die.
      - 33
      - west
      - M4
-     - y 139.260 to 154.620
+     - y 138.732 to 154.092
    * - pattern lane XQ
      - 33
      - west
      - M4
-     - y 157.164 to 172.524
+     - y 155.532 to 170.892
    * - ``tx_fclk``
      - 1
      - west
      - M4
-     - y 173.772
+     - y 171.612
    * - pattern lane YI
      - 33
      - west
      - M4
-     - y 175.020 to 190.380
+     - y 172.332 to 187.692
    * - pattern lane YQ
      - 33
      - west
      - M4
-     - y 192.924 to 208.284
+     - y 189.132 to 204.492
    * - transmit coefficients (``coef_tx_*``)
      - 36
      - south
      - M5
-     - x 51.276 to 78.156
+     - x 51.516 to 76.716
    * - receive coefficients (``coef_rx_*``)
      - 36
      - south
      - M5
-     - x 80.028 to 106.908
-   * - AHB-Lite (``h*``, ``irq``), with ``hclk`` at y 103.740
+     - x 79.020 to 104.220
+   * - AHB-Lite (``h*``, ``irq``), with ``hclk`` at y 101.580
      - 93
      - east
      - M4
-     - y 57.276 to 154.428
+     - y 55.116 to 152.268
    * - ``scan_out``, ``scan_in``, ``scan_en``
      - 17
      - north
      - M5
-     - x 125.148 to 135.900
+     - x 122.700 to 133.452
    * - ``test_mode``
      - 1
      - north
      - M5
-     - x 136.572
+     - x 134.124
    * - ``core_rst_n``
      - 1
      - north
      - M5
-     - x 137.244
+     - x 134.796
    * - ``core_clk``
      - 1
      - north
      - M5
-     - x 139.932, beyond the core's east edge
+     - x 137.532, beyond the core's east edge
 
 Within a lane, data bit 0 is at the south end and the valid pin at the north
 end. A coefficient channel runs from west to east as valid, address, data
@@ -233,29 +233,29 @@ fixes that reference to one register's clock pin.
      - Run
    * - ``core_clk`` insertion from the corner pin
      - 350 ps
-     - 347.4 ps
-     - r08
+     - 321.8 ps
+     - r11
    * - ``tx_fclk`` insertion through the divider
      - 420 ps
-     - 403.4 ps
-     - r08
+     - 400.8 ps
+     - r11
    * - spread of the 33 pins of one pattern lane
      - 40 ps
-     - 35.9 ps (YQ)
-     - r08
+     - 36.0 ps (YI)
+     - r11
    * - sampling offset spread in one capture lane
      - 20 ps
-     - 12.1 ps (YI)
-     - r08
+     - 13.4 ps (XI)
+     - r11
    * - sampling offset spread over all capture lanes
      - 60 ps
-     - 14.4 ps
-     - r08
-   * - mean clock arrival at the registers, ``core_clk``, ``rx_fclk``,
+     - 16.9 ps
+     - r11
+   * - mean clock arrival at the port registers, ``core_clk``, ``rx_fclk``,
        ``hclk``
      -
-     - 290.6, 198.2, 134.1 ps
-     - r08
+     - 275.0, 205.0, 132.4 ps
+     - r11, sign-off
 
 Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
 among them, is an estimate, because the kit's SRAM views are typical-only.
@@ -419,17 +419,17 @@ after scan insertion.
      - 1,106
      - 3
      - same
-     - r08
+     - r11
    * - 4
      - 1,106
      - 0
      - same
-     - r08
+     - r11
    * - 1, 2, 3, 5, 6, 7
      - 1,107 each
      - 0
      - inverted
-     - r08
+     - r11
 
 A full load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the final
@@ -439,13 +439,13 @@ Supply
 ------
 
 The block is supplied through its M9 pins, which are vertical straps 1.6 um
-wide at a 10.8 um pitch, VDD and VSS alternating 5.4 um apart. Below them an
-M8 mesh of 1.6 um straps at 10.8 um, M7 straps of 0.544 um at 10.8 um, and
-M5 and M6 straps at 5.4 um reach the cell rails on M1 and M2. The SRAMs take
-their supply from the M5 straps. Signals route inside the block on M2 to M7,
-which the LEF blocks over the whole outline. M8 and M9 carry only the
-supply straps, so the chip may run no signal over the block on those layers
-either.
+wide at a 10.8 um pitch, VDD and VSS alternating 5.4 um apart. Below them
+M8 straps of 1.6 um at 5.4 um, M7 straps of 0.544 um at 10.8 um (with two
+more VDD straps over the tap SRAMs, added by the ECO), and M5 and M6 straps
+at 5.4 um reach the cell rails on M1 and M2. The SRAMs take their supply
+from the M5 straps. Signals route inside the block on M2 to M7, which the
+LEF blocks over the whole outline. M8 and M9 carry only the supply straps,
+so the chip may run no signal over the block on those layers either.
 
 .. list-table::
    :header-rows: 1
@@ -458,13 +458,13 @@ either.
    * - VDD
      - 12
      - x 11.56 to 130.36
-     - y 2.151 to 209.529
-     - r08
+     - y 2.151 to 205.209
+     - r11
    * - VSS
      - 13
      - x 6.16 to 135.76
-     - y 2.151 to 210.16
-     - r08
+     - y 2.151 to 205.209
+     - r11
 
 The specification limits static IR drop to 3% per rail, measured from the
 block's own M9 pins and counting 2 mW for each of the 19 SRAMs. The drop in
@@ -480,17 +480,17 @@ on each rail.
      - Run
    * - VDD
      - 3%
-     - 2.99%, at the tap SRAMs
-     - r08, sign-off
+     - 2.68%, at the tap SRAMs
+     - r11, sign-off
    * - VSS
      - 3%
-     - 2.73%
-     - r08, sign-off
+     - 2.74%
+     - r11, sign-off
 
 The analysis takes the logic power from the activity of the workload bench
-run, 116.0 mW in all with the SRAMs on r08. Both drops are estimates,
+run, 116.0 mW in all with the SRAMs on r11. Both drops are estimates,
 because an SRAM's power is only what its Liberty view and the 2 mW allowance
-state. VDD leaves no margin within the block's share.
+state.
 
 Hand-off views
 --------------
@@ -538,12 +538,22 @@ netlist and SPEF or by other means:
 * Every arc through an SRAM rests on the kit's typical-only views, at every
   corner, and is an estimate.
 * The models list VDD and VSS as plain inputs.
-* In the r08 models the pattern outputs ``pat_*`` have no arcs in func, and
-  ``tx_fclk`` has none in either mode. The pattern window is closed inside
-  the block against the forwarded clock at its pins, as the report shows.
-* In the r08 shift models six ``scan_in`` and six ``scan_out`` ports have no
-  arcs. Their chains start or end behind a clock gate whose test enable is
-  held at 1, and OpenSTA passes no clock edge through such a gate.
+* The func models give ``tx_fclk`` and the pattern outputs rising-edge
+  arcs from ``core_clk``, and the shift models give the six ``scan_in`` and
+  six ``scan_out`` ports behind clock gates their arcs. OpenSTA's model
+  writer leaves these out, so a step of ``make handoff`` adds each from STA
+  of the final database at that corner, and the model says so in a comment.
+* A model keeps one clock-to-output per output, the latest. Where an output
+  has paths of very different length, as the coefficient outputs have, the
+  model's hold at the top is optimistic: by 103.4 to 195.2 ps on r11, which the
+  model comparison of ``make handoff`` reports as a failure. Until that is
+  mended, the chip must time the coefficient outputs' hold from the netlist
+  and SPEF.
+* The model's arcs carry no derate of their own, so the chip derates them
+  like any cell. To time the pattern port from the model, the chip defines
+  ``tx_fclk`` and ``tx_fclk_out`` on the model's ``tx_fclk`` pin and adds
+  ``set_multicycle_path -hold 1 -start -from core_clk -to tx_fclk_out``,
+  because the model launches the pattern on every ``core_clk`` edge.
 * ``test_mode`` and ``scan_en`` are constant in each mode and have no arcs,
   nor have ``rx_fclk`` and ``hclk`` in shift, where they are not used, and
   ``htrans[0]``, which the slave does not read.
@@ -555,6 +565,6 @@ netlist and SPEF or by other means:
 
    * - Run
      - Sign-off state of the views
-   * - r08
-     - SIGNOFF OPEN, on hold in shift from the capture inputs to the 132
-       capture flops (-78.9 ps at SS)
+   * - r11
+     - SIGNOFF FAIL, on two open nets ahead of scan chain 0's first flop
+       (routing, LVS and parasitics); every timing check passes

@@ -1011,7 +1011,11 @@ bench run. Sign-off read 116.0 mW in all on run r08 and a worst drop of
 2.99%, at the tap SRAMs, whose current climbs the M7 straps to the nearest
 M8 strap. M8 carries no signals, so it runs at half the M7 pitch. On r08's
 placed design with the supplies rebuilt, that took the drop on VDD to 2.73%
-(halving the M7 pitch instead gave 2.33%, at a cost in M7 routing tracks). Both are estimates, because an SRAM's power is only what its Liberty
+(halving the M7 pitch instead gave 2.33%, at a cost in M7 routing tracks).
+On the 54% outline the tap SRAMs moved 2.43 um west against the straps, and
+run r10 read 3.65% on VDD with one VDD M7 strap across g_tap[0]. The ECO
+stage therefore adds VDD M7 straps 2.7 um either side of those over the tap
+SRAMs, and run r11 read 2.68% on VDD and 2.74% on VSS. Both are estimates, because an SRAM's power is only what its Liberty
 view and the 2 mW allowance state. The 3% is the block's share measured from
 its own M9 pins, because the drop in the chip grid above adds to it.
 

@@ -107,3 +107,23 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 9,163 after the clock stage
      - 54.2% after the clock stage
+   * - r10
+     - 27c974f, clean checkout
+     - GDS, hold ECO and a whole sign-off run
+     - +46.8 (sign-off)
+     - 0
+     - +2.4 ps at FF in func; -13.3 ps at FF in shift, scan_in[0]
+     - 0
+     - 0 router, 0 deck markers
+     - 8,966
+     - 54.2%
+   * - r11
+     - 577b715, r10's clone
+     - ECO on r10's routed database and a whole sign-off run
+     - +47.2 (sign-off)
+     - 0
+     - +6.6 ps at FF in func, +9.7 ps at FF in shift
+     - 0
+     - 0 router, 0 deck markers, 2 open nets
+     - 8,967
+     - 54.2%

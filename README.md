@@ -21,10 +21,12 @@ trunk and quadrant taps in red. The routed view is
 The block has been taken from RTL to GDS on the outline that 54%
 utilization gives, and through a whole sign-off run in both modes at SS, TT
 and FF (run r11, an ECO on the routed database of run r10). It is not signed
-off. Setup, hold, IR drop, DRC and every other timing and physical check
-pass, and so do the project's own targets, but the ECO that mended r10's
-last misses left two nets open. The sign-off ended SIGNOFF FAIL on these
-items, each listed in `signoff/pending` with its figure and cause:
+off. Every setup and hold check passes in both modes at every corner, and
+so do IR drop, DRC and the project's own targets, but the ECO that mended
+r10's last misses left two nets open. The sign-off ended SIGNOFF FAIL on
+routing, LVS and parasitics for that reason, and on slack only because the
+pending row for r10's shift hold miss had become stale (it is removed). The
+open items, each listed in `signoff/pending` with its figure and cause, are:
 
 * routing, LVS and parasitics: two nets between the four buffers that the
   ECO adds ahead of scan chain 0's first flop have no wire (the buffers were

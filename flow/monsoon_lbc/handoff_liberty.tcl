@@ -109,26 +109,27 @@ if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net
 }
 set loads [split [string map {" " ""} $index] ,]
 
-# latest arrival at a port of paths from one clock edge, relative to that edge
-proc port_arrival {port clock edge transition} {
+# latest (max) or earliest (min) arrival at a port of paths from one clock
+# edge, relative to that edge
+proc port_arrival {port clock edge transition {min_max max}} {
   set vertex [lindex [[sta::find_pin $port] vertices] 0]
   set mark [dict get {rise ^ fall v} $edge]
-  set latest ""
-  set paths [$vertex path_iterator $transition max]
+  set found ""
+  set paths [$vertex path_iterator $transition $min_max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> name path_mark]} continue
     if {$name ne $clock || $path_mark ne $mark} continue
     set time [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
+    if {$found eq "" || ($min_max eq "max" && $time > $found) || ($min_max eq "min" && $time < $found)} {
+      set found $time
     }
   }
   $paths finish
-  if {$latest eq ""} {
-    error "no $transition arrival at $port from the $edge edge of $clock"
+  if {$found eq ""} {
+    error "no $min_max $transition arrival at $port from the $edge edge of $clock"
   }
-  return [sta::time_sta_ui $latest]
+  return [sta::time_sta_ui $found]
 }
 
 # delay and slew tables of ports over the template loads
@@ -137,16 +138,17 @@ proc port_arrival {port clock edge transition} {
 # load, so every arrival is searched again at each load. With the SPEF read,
 # a port load below the constraints' 5 fF does not take effect, so the
 # 2.88 fF entry holds the figure at 5 fF, about 2 ps pessimistic.
-proc port_tables {edges loads} {
+proc port_tables {edges loads {min_max max}} {
   set ports [dict keys $edges]
   foreach load $loads {
     set_load $load [get_ports $ports]
     sta::arrivals_invalid
     sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     dict for {port port_edges} $edges {
       foreach transition {rise fall} clock_edge $port_edges {
-        lappend values($port,$transition) [port_arrival $port {*}$clock_edge $transition]
-        lappend values($port,${transition}_slew) [get_property [get_ports $port] slew_max_$transition]
+        lappend values($port,$transition) [port_arrival $port {*}$clock_edge $transition $min_max]
+        lappend values($port,${transition}_slew) [get_property [get_ports $port] slew_${min_max}_$transition]
       }
     }
   }
@@ -176,16 +178,16 @@ proc table_group {name index values} {
   return "        $name\(template_1) \{\n          index_1(\"$index\");\n          values(\"[join $numbers ,]\");\n        \}\n"
 }
 
-proc arc_group {note related kind index tables} {
+proc arc_group {note related kind index tables {transitions {rise fall}}} {
   set group "      timing() \{\n        /* $note */\n        related_pin : \"$related\";\n"
   if {$kind eq "combinational"} {
     append group "        timing_sense : positive_unate;\n"
   }
   append group "        timing_type : $kind;\n"
-  append group [table_group cell_rise $index [dict get $tables rise]]
-  append group [table_group rise_transition $index [dict get $tables rise_slew]]
-  append group [table_group cell_fall $index [dict get $tables fall]]
-  append group [table_group fall_transition $index [dict get $tables fall_slew]]
+  foreach transition $transitions {
+    append group [table_group cell_$transition $index [dict get $tables $transition]]
+    append group [table_group ${transition}_transition $index [dict get $tables ${transition}_slew]]
+  }
   append group "      \}"
   return $group
 }
@@ -248,6 +250,68 @@ foreach port [all_inputs -no_clocks] {
   set text [string replace $text $start $end $body]
   puts "latency-free setup arc on $name: $transitions $values"
 }
+
+# earliest clock-to-output
+# The writer gives each output one arc for each clock, from the latest
+# arrival, which a top then uses for hold as well. Where an output is a
+# choice among registers, as the coefficient data are (a queue entry picked
+# by a read pointer), the earliest arrival lies up to 254 ps before the latest
+# at SS (run r11), so hold at the top read up to 195 ps optimistic. Each such
+# arc gets a second one from the same clock pin with the earliest arrival.
+# STA takes the later of the two arcs for setup and the earlier for hold.
+# The earliest arrival is written as two arcs, one for each output
+# transition, because OpenSTA takes a second arc with the same pins, type and
+# transitions as the first for a copy of it and times both with the first
+# one's tables (seen on run r11's func SS model: the hold difference stayed
+# at 195.2 ps with one combined arc, and fell to 19.6 ps with the two).
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      dict set clock_of_port [get_full_name $source] [get_name $clock]
+    }
+  }
+}
+set early_edges {}
+set early_count 0
+foreach port [all_outputs] {
+  set name [get_name $port]
+  if {$name eq "tx_fclk"} continue
+  lassign [pin_body $text $name] start end
+  set body [string range $text $start $end]
+  foreach {-> related} [regexp -all -inline {related_pin : "([^"]+)";\n\s*timing_type : rising_edge;} $body] {
+    if {![dict exists $clock_of_port $related]} {
+      error "$liberty: arc on $name from $related, which is no clock port"
+    }
+    set clock [dict get $clock_of_port $related]
+    dict set early_edges $related $name [list [list $clock rise] [list $clock rise]]
+  }
+}
+dict for {related edges} $early_edges {
+  set tables [port_tables $edges $loads min]
+  dict for {name -} $edges {
+    # The earliest arrival never lies after the writer's latest.
+    lassign [pin_body $text $name] start end
+    set body [string range $text $start $end]
+    set pattern "related_pin : \"$related\";"
+    append pattern {\n\s*timing_type : rising_edge;\n\s*cell_rise\(template_\d+\) \{\n\s*index_1\("[^"]+"\);\n\s*values\("([^"]+)"\);}
+    if {![regexp $pattern $body -> late]} {
+      error "$liberty: no rise table of the arc on $name from $related"
+    }
+    foreach early [dict get $tables $name rise] value [split [string map {" " ""} $late] ,] {
+      if {$early > $value + 0.5} {
+        error "$liberty: earliest rise at $name from $related, $early, lies after the latest, $value"
+      }
+    }
+    foreach transition {rise fall} {
+      set arcs [arc_group "added from STA of the final database, earliest $transition after $related rises" \
+        $related rising_edge $index [dict get $tables $name] $transition]
+      set text [add_arcs $text $name $arcs]
+    }
+    incr early_count
+  }
+}
+puts "earliest clock-to-output arcs: $early_count"
 
 if {$mode eq "func"} {
   # pattern outputs and forwarded clock

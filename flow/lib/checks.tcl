@@ -223,3 +223,24 @@ proc check_supplies {nets args} {
   }
   puts "supplies: every supply pin connected, every macro reached by the grid, [join $nets { and }] pass check_power_grid"
 }
+
+# Every signal net with more than one pin has wire. The router reports no
+# violation on a net that it never took (run r11: two ECO nets left without
+# guides), so the stage checks its result itself and stops on an open net.
+proc check_routed_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] nets with more than one pin have no wire: [lrange $open 0 9]"
+  }
+  puts "routed nets: every signal net with more than one pin has wire"
+}

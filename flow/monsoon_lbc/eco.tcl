@@ -101,6 +101,12 @@ foreach strap $straps {
 }
 puts "supply: $added VDD M7 straps added over the tap SRAMs"
 
+# Incremental global routing starts before any cell moves or net changes, so
+# that the router takes every net that the edits below touch or create. In
+# run r11 it started after the chain 0 buffers were inserted, the router left
+# two of their nets without guides, and detailed routing left them open.
+global_route -start_incremental
+
 # capture cells at their pins
 # Detailed placement left some capture flops and port buffers far from their
 # pins (cap_xi_valid's flop 34 um away in run r10), which spread a lane's
@@ -148,7 +154,6 @@ for {set index 0} {$index < 4} {incr index} {
     -location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
 }
 
-global_route -start_incremental
 repair_hold_with_shift 10
 detailed_placement
 set added {}
@@ -181,6 +186,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
+check_routed_nets $block
 
 # fill
 place_fill

@@ -191,9 +191,14 @@ cycle after its release. A reset shorter than its minimum length leaves the
 handshakes between clock domains in an undefined state.
 
 No port accepts a transfer while the logic behind it is in reset. While
-``core_rst_n`` is effective, ``coef_tx_valid``, ``coef_rx_valid`` and every
-``pat_*_valid`` are 0. While ``rx_rst_n`` is effective nothing is written to
-the capture buffers.
+``core_rst_n`` is effective, ``coef_tx_valid`` and ``coef_rx_valid`` are 0,
+and so is every ``pat_*_valid`` once ``tx_fclk`` has run. At power-up
+``tx_fclk`` stands still during the reset, because ``core_rst_n`` holds its
+divider, so ``pat_*_valid`` and ``pat_*_data`` are unknown until the first
+``tx_fclk`` edges after the release of ``core_rst_n``, and 0 from then until a
+pattern starts. The receiver of the pattern port ignores them until
+``tx_fclk`` runs. While ``rx_rst_n`` is effective nothing is written to the
+capture buffers.
 
 Capture port
 ------------

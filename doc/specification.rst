@@ -1164,9 +1164,10 @@ state passes the RTL run and fails only the netlist run.
 ``make reset-xcheck-bad`` shows both kinds of failure. Registers without a
 reset that hold request data are not judged, because they are loaded before
 use. ``scan_out`` carries the last flop of each chain, which has no reset.
-At power-up ``tx_clk`` may not run during the reset, so ``pat_*_valid`` stays
-unknown until the first ``tx_clk`` edges after the release, which the
-interface specification does not yet say.
+At power-up ``tx_clk`` does not run during the reset, so ``pat_*_valid`` stays
+unknown until the first ``tx_clk`` edges after the release, as the interface
+specification states in section Resets. The testbench judges the outputs
+from the release of all internal resets on, which comes after those edges.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~

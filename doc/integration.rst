@@ -543,12 +543,16 @@ netlist and SPEF or by other means:
   six ``scan_out`` ports behind clock gates their arcs. OpenSTA's model
   writer leaves these out, so a step of ``make handoff`` adds each from STA
   of the final database at that corner, and the model says so in a comment.
-* A model keeps one clock-to-output per output, the latest. Where an output
-  has paths of very different length, as the coefficient outputs have, the
-  model's hold at the top is optimistic: by 103.4 to 195.2 ps on r11, which the
-  model comparison of ``make handoff`` reports as a failure. Until that is
-  mended, the chip must time the coefficient outputs' hold from the netlist
-  and SPEF.
+* OpenSTA's model writer keeps one clock-to-output per output, the latest.
+  Every output to which it gives a clock arc therefore also has two arcs
+  with the earliest arrival, one for each output transition, added by a
+  step of ``make handoff`` from STA of the final database, so that the
+  chip's STA takes the latest for setup and the earliest for hold. The
+  coefficient outputs need them most: their earliest arrival lies up to
+  254 ps before the latest at SS (r11), and without these arcs the model's
+  hold read up to 195.2 ps optimistic. The ``scan_out`` arcs of the shift
+  models and the pattern arcs of the func models carry the latest arrival
+  alone; the model comparison bounds their difference from the netlist.
 * The model's arcs carry no derate of their own, so the chip derates them
   like any cell. To time the pattern port from the model, the chip defines
   ``tx_fclk`` and ``tx_fclk_out`` on the model's ``tx_fclk`` pin and adds

@@ -109,8 +109,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - high
      - The divider on its own trunk branch as a plain fast flop, LVT or SLVT
        clock cells, and a core_clk plan of 325 ps.
-     - insertion and skew report, not yet written, and the first clock tree, not yet
-       run
+     - make measure on run r13's final database (tx_fclk 400.8 ps, core_clk
+       insertion 321.8 ps at SS)
    * - B3
      - Utilization was taken from the synthesis area, which was itself low
        (5,000 um2 against about 6,200).
@@ -130,7 +130,8 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - medium
      - SRAM clock pins about 35 ps ahead of their input registers, and hold
        buffers budgeted for the rest.
-     - hold at FF in the first routed sign-off run, not yet run
+     - hold at FF in run r13's sign-off (+6.6 ps in func, every SRAM input
+       included)
    * - R1
      - Alignment at every START lands on either of two receive beats, so two
        calibrations with the same LAG_BASE could see lags four samples
@@ -190,5 +191,5 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
      - medium
      - Two plain flops after every reset synchronizer, and all synchronous
        resets, clock-gate enables and the divider driven from the last one.
-     - reset paths timed in the sign-off timing runs, not yet run, bench run
-       test=resets (all resets from a random state), and make reset-xcheck
+     - reset paths timed in run r13's sign-off (recovery and removal in each
+       corner), bench run test=resets (all resets from a random state), and make reset-xcheck

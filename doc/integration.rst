@@ -19,16 +19,16 @@ that measured it.
      - Run
    * - die (LEF ``SIZE``)
      - 138.672 x 207.36 um
-     - r10
+     - r13
    * - core, at 2.16 um from each die edge
      - 134.352 x 203.04 um
-     - r10
+     - r13
    * - signal pins
      - 452
-     - r10
+     - r13
    * - supply pins
      - VDD and VSS straps on M8 and M9 in the LEF, on M9 in the DEF and GDS
-     - r10
+     - r13
 
 Pins
 ----
@@ -44,7 +44,7 @@ edge, measured from the south-west corner of the die.
      - Pins
      - Edge
      - Layer
-     - Span (um, r10)
+     - Span (um, r13)
    * - capture lane XI (``cap_xi_data``, ``cap_xi_valid``)
      - 33
      - west
@@ -234,28 +234,28 @@ fixes that reference to one register's clock pin.
    * - ``core_clk`` insertion from the corner pin
      - 350 ps
      - 321.8 ps
-     - r11
+     - r13
    * - ``tx_fclk`` insertion through the divider
      - 420 ps
      - 400.8 ps
-     - r11
+     - r13
    * - spread of the 33 pins of one pattern lane
      - 40 ps
      - 36.0 ps (YI)
-     - r11
+     - r13
    * - sampling offset spread in one capture lane
      - 20 ps
      - 13.4 ps (XI)
-     - r11
+     - r13
    * - sampling offset spread over all capture lanes
      - 60 ps
-     - 16.9 ps
-     - r11
+     - 17.1 ps
+     - r13
    * - mean clock arrival at the port registers, ``core_clk``, ``rx_fclk``,
        ``hclk``
      -
      - 275.0, 205.0, 132.4 ps
-     - r11, sign-off
+     - r13, sign-off
 
 Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
 among them, is an estimate, because the kit's SRAM views are typical-only.
@@ -419,17 +419,17 @@ after scan insertion.
      - 1,106
      - 3
      - same
-     - r11
+     - r13
    * - 4
      - 1,106
      - 0
      - same
-     - r11
+     - r13
    * - 1, 2, 3, 5, 6, 7
      - 1,107 each
      - 0
      - inverted
-     - r11
+     - r13
 
 A full load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the final
@@ -459,12 +459,12 @@ so the chip may run no signal over the block on those layers either.
      - 12
      - x 11.56 to 130.36
      - y 2.151 to 205.209
-     - r11
+     - r13
    * - VSS
      - 13
      - x 6.16 to 135.76
      - y 2.151 to 205.209
-     - r11
+     - r13
 
 The specification limits static IR drop to 3% per rail, measured from the
 block's own M9 pins and counting 2 mW for each of the 19 SRAMs. The drop in
@@ -481,14 +481,14 @@ on each rail.
    * - VDD
      - 3%
      - 2.68%, at the tap SRAMs
-     - r11, sign-off
+     - r13, sign-off
    * - VSS
      - 3%
-     - 2.74%
-     - r11, sign-off
+     - 2.75%
+     - r13, sign-off
 
 The analysis takes the logic power from the activity of the workload bench
-run, 116.0 mW in all with the SRAMs on r11. Both drops are estimates,
+run, 116.0 mW in all with the SRAMs on r13. Both drops are estimates,
 because an SRAM's power is only what its Liberty view and the 2 mW allowance
 state.
 
@@ -572,3 +572,6 @@ netlist and SPEF or by other means:
    * - r11
      - SIGNOFF FAIL, on two open nets ahead of scan chain 0's first flop
        (routing, LVS and parasitics); every timing check passes
+   * - r13
+     - SIGNOFF PASS in both modes at SS, TT and FF, release 1.0 (commit
+       d857414); the model comparison passes 42 of 42 rows, worst 33.8 ps

@@ -1187,3 +1187,38 @@ The RTL is frozen at commit c9fecce, the last change to ``rtl/``. The design
 had then passed the testbench, coverage, mutants, equivalence and the RTL
 comparison of the whole sign-off run r07. A later change to the RTL needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit d857414. Run r13 built it with ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone into an empty build
+folder, and its record is in the runs folder. The sign-off command ended
+SIGNOFF PASS in both modes at SS, TT and FF, and ``signoff run --release``
+in the same clone, with the locked limits beside it, passed 29 checks,
+among them the lock and the comparison of every recorded figure. The
+floorplan and scan check, the shift proof, the measured targets, the scan
+shift through all 8 chains, the reset simulation on the RTL, the
+synthesized and the final netlist, and ``make handoff`` with its model
+comparison all passed on that run's final database.
+
+The release includes the RTL frozen at commit c9fecce, the constraints of
+both modes, and the hand-off views that ``make handoff`` writes: GDS, LEF,
+a Liberty model for each mode at SS, TT and FF, the final netlist, SPEF,
+each mode's SDC with the port budgets resolved, and the hand-off report of
+lane spreads and insertion delays. The integration notes describe them.
+
+It does not include, or covers only in part:
+
+* SRAM layouts and characterized SRAM views. The kit's SRAM macros have no
+  layout and typical-only timing, so every timing and power figure that
+  rests on an SRAM is an estimate.
+* LVS against devices. The kit has no LVS deck, so the sign-off traced the
+  GDS's metal and vias to the cells' pins.
+* DRC over the whole die. The deck ran on 59 of the die's 294 windows, and
+  the kit has no antenna rules.
+* Test beyond the scan shift. No test patterns are generated, the capture
+  cycle of a scan test has no constraints, and the SRAMs are not tested by
+  scan.
+* Five mutants that the testbench does not catch, listed with their reasons
+  in section Mutants.

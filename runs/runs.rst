@@ -127,3 +127,23 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 0 deck markers, 2 open nets
      - 8,967
      - 54.2%
+   * - r12
+     - 8aa049c, on r11's routed database
+     - ECO, final views and GDS; sign-off of routing, LVS and parasitics
+     - +49.8 (flow report)
+     - 0
+     - +9.9 ps at FF in func (flow report)
+     - 0
+     - 0 router, deck not run, no open net
+     - not run (9,160 with taps, flow report)
+     - 54.2%
+   * - r13
+     - d857414, clean checkout (release 1.0)
+     - GDS, hand-off and a whole sign-off run, SIGNOFF PASS
+     - +48.4 (sign-off)
+     - 0
+     - +6.6 ps at FF in func, +9.3 ps at FF in shift
+     - 0
+     - 0 router, 0 deck markers, no open net
+     - 8,967
+     - 54.2%

@@ -5,11 +5,11 @@ monsoon_lbc,core_area_um2,27278.8
 monsoon_lbc,die_area_um2,28755
 monsoon_lbc,excepted_endpoints,5015
 monsoon_lbc,exceptions,21
-monsoon_lbc,hold_slack_ns,0.006579
+monsoon_lbc,hold_slack_ns,0.006581
 monsoon_lbc,max_delays_ns,1
 monsoon_lbc,period_ns,1
 monsoon_lbc,power_mw,115.975
-monsoon_lbc,setup_slack_ns,0.047246
+monsoon_lbc,setup_slack_ns,0.048404
 monsoon_lbc,synth_cells,61342
 monsoon_lbc,timed_endpoints,39250
-monsoon_lbc,wire_length_um,356342
+monsoon_lbc,wire_length_um,356362

@@ -9,71 +9,69 @@ that it sends to the precompensator and the receive corrector. It has 19
 SRAMs, four clocks (core_clk, the forwarded tx_fclk, rx_fclk and hclk) and
 two modes (func and scan shift).
 
-![Floorplan of the final database, run r11](doc/images/monsoon_lbc.png)
+![Floorplan of the final database, run r13](doc/images/monsoon_lbc.png)
 
-The picture shows run r11's final database with routing off: the SRAMs
+The picture shows run r13's final database with routing off: the SRAMs
 outlined and named, the standard cells shaded by unit, and the core_clk
 trunk and quadrant taps in red. The routed view is
 `doc/images/monsoon_lbc_routed.png`.
 
 ## Status
 
-The block has been taken from RTL to GDS on the outline that 54%
-utilization gives, and through a whole sign-off run in both modes at SS, TT
-and FF (run r11, an ECO on the routed database of run r10). It is not signed
-off. Every setup and hold check passes in both modes at every corner, and
-so do IR drop, DRC and the project's own targets, but the ECO that mended
-r10's last misses left two nets open. The sign-off ended SIGNOFF FAIL on
-routing, LVS and parasitics for that reason, and on slack only because the
-pending row for r10's shift hold miss had become stale (it is removed). The
-open items, each listed in `signoff/pending` with its figure and cause, are:
+Release 1.0 is commit d857414. Run r13 is `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of that commit, into an
+empty build folder: it built every stage to the GDS and the hand-off views,
+passed every one of the project's own checks and the hand-off, and the
+sign-off command ended
 
-* routing, LVS and parasitics: two nets between the four buffers that the
-  ECO adds ahead of scan chain 0's first flop have no wire (the buffers were
-  placed abutting, and the router left the nets between them unrouted). The
-  chain is open in the layout, while the netlist is correct.
-* the hand-off models' hold at the coefficient outputs is optimistic by up
-  to 195.2 ps against the netlist with SPEF, because the model writer keeps
-  one clock-to-output per output, so `make handoff` fails its model
-  comparison.
+    SIGNOFF PASS monsoon_lbc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Release 1.0 is not declared, because it waits for a run without these
-misses.
+The clone had no `../shared/lock`, so that run's lock check had nothing to
+compare. In the same clone, with the lock beside it, `signoff run --only
+lock` passed, and `signoff run --release`, which also compares every recorded figure
+with `runs/signoff.csv`, ended `SIGNOFF PASS monsoon_lbc: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`.
+
+The commits after d857414 change only `runs/` and the documents.
+`signoff/pending` is empty. What release 1.0 includes and leaves out is
+stated in the specification, section Release 1.0, and the integration notes
+list what the hand-off views leave out.
 
 The RTL is frozen at commit c9fecce. A later change to the RTL needs a reason
 from a report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Every figure comes from run r11, `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit 577b715 (recorded in `runs/signoff.csv`), unless the
-row names another run. The SRAM views are typical-only, so every timing
-figure that includes an SRAM is an estimate.
+Every figure comes from run r13 (recorded in `runs/signoff.csv`). The SRAM
+views are typical-only, so every timing figure that includes an SRAM is an
+estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| setup in func at SS | 0 ps | +47.2 ps | sign-off |
-| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +25.6 ps | sign-off |
+| setup in func at SS | 0 ps | +48.4 ps | sign-off |
+| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | sign-off |
 | setup in shift at SS | 0 ps | +4.72 ns | sign-off |
-| hold in shift at FF, TT, SS | 0 ps | +9.7, +16.4, +27.5 ps | sign-off |
+| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | sign-off |
 | core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | `make measure` |
 | core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.3 ps) | `make measure` |
 | tx_fclk insertion through the divider | 420 ps | 400.8 ps | `make measure` |
 | the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | `make measure` |
-| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 16.9 ps | `make measure` |
+| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | `make measure` |
 | SLVT share of standard cells | at most 35% | 2.3% | `make measure` |
 | utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | `make measure` |
 | outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | floorplan check, sign-off |
-| static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.74% VSS | sign-off |
+| static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | sign-off |
 | DRC | no class beyond a stock block's | 0 markers in the 59 of 294 windows judged | sign-off |
-| routing and LVS | clean | 2 nets open, see Status | sign-off |
+| routing and LVS | clean | 0 of 65,525 signal nets open, 0 shorts | sign-off |
 | scan chains | 8, balanced | 1,106 to 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
+| hand-off models against the netlist | within 40 ps (the project's bound) | 42 of 42 rows, worst 33.8 ps | `make handoff` |
 | four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload |
 | coverage | 90% of lines and branches | 99.0%, 98.6% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | sign-off |
 | power on the workload | none | 116.0 mW at TT (estimate) | sign-off |
 
-Runs and their records are in `runs/`.
+Runs and their records are in `runs/`; run r13's is
+`runs/r13_release_signoff.rst`.
 
 ## Layout of the repository
 

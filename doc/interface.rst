@@ -237,10 +237,12 @@ the transfer. After a successful solve, each channel sends its 64 taps in
 ascending address order. Address ``16*L + i`` is tap ``i`` of lane ``L``. Data
 is a signed 28-bit tap with 24 fraction bits (Q4.24), so 1.0 is 0x1000000.
 
-If ``valid`` stays 1 with ``ready`` 0 for COEF_TIMEOUT consecutive cycles on
-either channel, both channels drop ``valid`` in the next cycle, the taps not
-yet sent are not sent, and the calibration ends with outcome COEF_TIMEOUT. An
-abort drops ``valid`` the same way. A receiver must therefore take each tap
+If ``valid`` stays 1 with ``ready`` 0 for max(COEF_TIMEOUT, 1) consecutive
+cycles on either channel, the writer times out in the last of those cycles.
+Both channels drop ``valid`` in the next cycle, the taps not yet sent are not
+sent, and the calibration ends with outcome COEF_TIMEOUT. STATUS.COEF_STALL
+then shows which channels reached the limit. An abort drops ``valid`` the
+same way. A receiver must therefore take each tap
 on its own address and must not assume that all 64 arrive.
 
 AHB-Lite slave
@@ -342,7 +344,8 @@ Registers
      - RO
      - 0
      - [0] BUSY, [1] PATTERN_RUN, [2] ALIGNED, [3] PHASE_REQ,
-       [5:4] REQ_PHASE, [6] CANCEL_PENDING, [11:8] OUTCOME
+       [5:4] REQ_PHASE, [6] CANCEL_PENDING, [11:8] OUTCOME,
+       [13:12] COEF_STALL (release 1.1)
    * - 0x0C
      - IRQ_STATUS
      - RW1C
@@ -437,6 +440,39 @@ when a calibration ends or a START is refused.
      - START while STATUS.ALIGNED was 0 or STATUS.CANCEL_PENDING was 1
 
 An outcome of 1 sets IRQ_STATUS.DONE. Outcomes 2 to 7 set IRQ_STATUS.ERROR.
+
+STATUS.COEF_STALL tells firmware which coefficient channel caused a
+COEF_TIMEOUT. Release 1.0 reads 0 in these bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Channel
+     - 1 when
+   * - 12
+     - transmit (``coef_tx_*``)
+     - ``coef_tx_valid`` was 1 and ``coef_tx_ready`` 0 in each of the last
+       max(COEF_TIMEOUT, 1) cycles, up to and including the cycle in which
+       the writer timed out
+   * - 13
+     - receive (``coef_rx_*``)
+     - the same for ``coef_rx_valid`` and ``coef_rx_ready``
+
+Both bits are 1 when both channels reached the limit in the same cycle. With
+COEF_TIMEOUT at 0 a channel reaches it in any cycle with ``valid`` 1 and
+``ready`` 0, and a channel with ``ready`` 1 in that cycle reads 0.
+
+The field changes exactly when OUTCOME changes. It takes the mask when a
+calibration ends with COEF_TIMEOUT, and becomes 0 when a calibration ends
+with any other outcome, when a START is refused and at the core reset.
+``hresetn`` alone leaves it unchanged, as it leaves OUTCOME. The writer times
+out in one cycle and the calibration ends in the next, when OUTCOME and
+COEF_STALL are loaded together. An ABORT or a receive reset seen in either of
+these two cycles ends the calibration with ABORTED or RX_RESET, and
+COEF_STALL is then 0. A STATUS read takes both fields in the same core cycle,
+so it never returns the OUTCOME of one calibration with the COEF_STALL of
+another.
 
 Alignment and pattern
 ---------------------

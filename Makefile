@@ -60,14 +60,18 @@ clean-flow:
 # continuous integration: function, model, placement, early sign-off, targets
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-.PHONY: ci model-test signoff-function signoff-early
-ci: model-test signoff-function place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early
+.PHONY: ci model-test signoff-function signoff-function-eco signoff-early
+ci: model-test signoff-function signoff-function-eco place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad
 
 model-test:
 	python3 -m pytest -q model
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# release 1.1's RTL and testbench, from the patched copy
+signoff-function-eco: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/function_eco
 
 signoff-early: $(OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.odb
@@ -197,19 +201,35 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 include $(wildcard mk/*.mk)
 
 # whole sign-off
-# Every level is rebuilt as needed, then the project's own checks run on the
-# final database and the sign-off command judges it. Each step runs even when
-# an earlier one fails, and the target fails if any did.
+# Release 1.0 and the ECO on it are rebuilt as needed. The project's own
+# checks run on both final databases, the hand-off views are written from
+# the ECO's, and the sign-off command judges both, side by side. Each step
+# runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
+
+# own checks on final database folder $(1), with RTL list $(2), synthesized
+# netlist $(3) and report tag $(4)
+define own_checks
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(1)/6_final.odb CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory prove-shift PROVE_DB=$(1)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory measure MEASURE_DB=$(1)/6_final.odb MEASURE_SPEF=$(1)/6_final.spef \
+	  MEASURE_REPORT=build/measure/$(4)_targets.txt || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(1)/6_final.v SCAN_CHAINS=$(1)/scan_chains.txt \
+	  SCAN_OUT=build/scan_shift/$(4) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck RTL_LIST=$(2) RESET_NETLIST=$(3) RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-final RESET_FINAL=$(1)/6_final.v RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1;
+endef
+
 .PHONY: signoff
-signoff: final
+signoff: final eco-final
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(OUT)/6_final.odb CHECK_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory prove-shift PROVE_DB=$(OUT)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck-final || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(call own_checks,$(OUT),$(RTL_LIST),$(OUT)/1_synth.v,release); \
+	$(call own_checks,$(ECO_OUT),$(ECO_RTL_LIST),$(ECO_OUT)/ref/1_synth.v,eco); \
+	$(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(ECO_OUT)/6_final.odb HANDOFF_SPEF=$(ECO_OUT)/6_final.spef \
+	  HANDOFF_NETLIST=$(ECO_OUT)/6_final.v HANDOFF_GDS=$(ECO_OUT)/6_final.gds HANDOFF_OUT=$(ECO_OUT)/handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
+	signoff run $(ECO_CONFIG) -D build=$(ECO_OUT) -D release=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff_release.log build/signoff_eco.log; \
 	exit $$status

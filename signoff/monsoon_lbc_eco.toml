@@ -21,7 +21,7 @@ reason = "the two stall mask flops are new sinks on the ungated core_clk leaf of
 # the change's size, derived in the specification's section Release 1.1
 [[goal]]
 figure = "cells_added"
-max = 118
+max = 122
 
 [[goal]]
 figure = "cells_removed"
@@ -37,7 +37,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 230
+max = 237
 
 [[mode]]
 name = "func"

@@ -78,7 +78,6 @@ foreach bit {0 1} {
   set read_next($bit) [odb::dbNet_create $block "eco_read_data_next_$bit"]
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $read_next($bit)
-  lappend read_flops $flop
 }
 
 # port nets of the cone
@@ -298,9 +297,10 @@ foreach inst [$block getInsts] {
 }
 
 # The nets on every new cell's pins lose their wires, so that the router
-# takes them afresh. The D nets of the read data flops lost a pin too.
+# takes them afresh. The read data flops' old D nets are among them, since
+# the cone reads them.
 set touched [dict create]
-foreach inst [concat $new_cells $read_flops] {
+foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {

@@ -414,22 +414,38 @@ after scan insertion.
      - Flops
      - Lockup latches
      - ``scan_out`` against ``scan_in``
-     - Run
+     - Release (run)
+   * - 0
+     - 1,107
+     - 3
+     - inverted
+     - 1.1 (r16)
+   * - 1 to 7
+     - 1,107 each
+     - 0
+     - inverted
+     - 1.1 (r16)
    * - 0
      - 1,106
      - 3
      - same
-     - r13
+     - 1.0 (r13)
    * - 4
      - 1,106
      - 0
      - same
-     - r13
+     - 1.0 (r13)
    * - 1, 2, 3, 5, 6, 7
      - 1,107 each
      - 0
      - inverted
-     - r13
+     - 1.0 (r13)
+
+Release 1.1 changes the chains at the ports. Its two stall mask flops
+(``u_sequencer.stall_mask[0]`` and ``[1]``) go into chains 4 and 0, which
+grow to 1,107 flops and now invert, so a test program written for release
+1.0 must be changed for chains 0 and 4. The order of each chain is in the
+chain list beside the final database.
 
 A full load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the final
@@ -544,20 +560,31 @@ netlist and SPEF or by other means:
   writer leaves these out, so a step of ``make handoff`` adds each from STA
   of the final database at that corner, and the model says so in a comment.
 * OpenSTA's model writer keeps one clock-to-output per output, the latest.
-  Every output to which it gives a clock arc therefore also has two arcs
-  with the earliest arrival, one for each output transition, added by a
-  step of ``make handoff`` from STA of the final database, so that the
-  chip's STA takes the latest for setup and the earliest for hold. The
-  coefficient outputs need them most: their earliest arrival lies up to
-  254 ps before the latest at SS (r11), and without these arcs the model's
-  hold read up to 195.2 ps optimistic. The ``scan_out`` arcs of the shift
-  models and the pattern arcs of the func models carry the latest arrival
-  alone; the model comparison bounds their difference from the netlist.
-* The model's arcs carry no derate of their own, so the chip derates them
-  like any cell. To time the pattern port from the model, the chip defines
-  ``tx_fclk`` and ``tx_fclk_out`` on the model's ``tx_fclk`` pin and adds
+  Every clock arc to an output, those of the pattern outputs, ``scan_out``
+  and ``tx_fclk`` included, therefore has two more arcs with the earliest
+  arrival, one for each output transition, added by a step of
+  ``make handoff`` from STA of the final database. The chip's STA takes the
+  latest for setup and the earliest for hold. The coefficient outputs need
+  them most, because their earliest arrival lies up to 254 ps before the
+  latest at SS (r11).
+* The delay arcs carry no derate, so the chip derates them like any cell.
+  The setup and hold values of the inputs include the block's own derates
+  (5%, and 10% on the SRAMs), because a chip's ``set_timing_derate
+  -cell_delay`` does not reach a check arc. They are right for a chip that
+  uses the same derates.
+* The check values are scalars, measured with an ideal edge at the pin. The
+  transition that the chip's driver gives the pin slows the first cell
+  inside, which the models leave out (up to 5.0 ps of setup at SS).
+* To time the pattern port from the model, the chip defines ``tx_fclk`` and
+  ``tx_fclk_out`` on the model's ``tx_fclk`` pin and adds
   ``set_multicycle_path -hold 1 -start -from core_clk -to tx_fclk_out``,
-  because the model launches the pattern on every ``core_clk`` edge.
+  because the model launches the pattern on every ``core_clk`` edge. The
+  pattern port is then pessimistic by the clock reconvergence credit of the
+  clock path from ``core_clk`` through the divider to the root of the
+  pattern clock tree. The pattern registers share that path with the
+  ``tx_fclk`` pin inside the block, and no model can carry the credit. On
+  release 1.0's final database, rebuilt, the credit is 36.9 to 43.6 ps at
+  SS, up to 31.7 ps at TT and up to 25.4 ps at FF.
 * ``test_mode`` and ``scan_en`` are constant in each mode and have no arcs,
   nor have ``rx_fclk`` and ``hclk`` in shift, where they are not used, and
   ``htrans[0]``, which the slave does not read.
@@ -575,3 +602,101 @@ netlist and SPEF or by other means:
    * - r13
      - SIGNOFF PASS in both modes at SS, TT and FF, release 1.0 (commit
        d857414); the model comparison passes 42 of 42 rows, worst 33.8 ps
+
+Timing model comparison
+-----------------------
+
+``make handoff-models`` times each mode at SS, TT and FF twice, once from
+the model in a one-instance wrapper and once from the final netlist with its
+SPEF. Both sides read the mode's constraints with every port budget counted
+from the clock at its port. The worst setup and hold slack at every port and
+the arrival of ``tx_fclk`` are compared by group of ports, as the model's
+figure less the netlist's, so that a positive difference is optimistic. The
+netlist's clock reconvergence credit is taken out of its slack first,
+because a model cannot carry it, and the largest credit of each group is
+reported beside it.
+
+On release 1.0's final database, rebuilt, the comparison of the earlier
+models passed 42 of 42 rows against a bound of 40 ps. The rows above 10 ps
+and their causes were as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Before
+     - After
+     - Cause and fix
+   * - func capture at SS, and coefficient, AHB and scan at every corner,
+       setup and hold
+     - +11.4 to +33.0 ps (``coef_tx_ready`` setup at SS)
+     - -7.0 to +1.5 ps
+     - The writer leaves every derate out of the check values, and the
+       chip's cell delay derate does not reach a check arc. The check values
+       of the inputs now include the block's derates.
+   * - shift scan, setup, every corner
+     - +15.8 to +23.5 ps
+     - -5.2 to -2.8 ps
+     - as above
+   * - shift scan, hold, every corner
+     - +17.7 to +33.8 ps (``scan_out[1]`` at SS)
+     - -2.7 to -1.2 ps
+     - The ``scan_out`` ports behind clock gates had the latest arrival only.
+       They now have earliest-arrival arcs.
+   * - func pattern, setup and hold, every corner
+     - -15.2 to -26.0 ps
+     - -0.8 to +3.5 ps, credit 25.4 to 43.6 ps
+     - The model has no reconvergence credit, which the comparison now takes
+       out and reports. The pattern outputs also had the latest arrival only.
+   * - forwarded clock, early arrival, both modes at SS and TT, shift at FF
+     - +10.6 to +18.0 ps
+     - -3.2 to -1.3 ps
+     - ``tx_fclk`` had the latest arrival only, while STA times its early
+       edge with the early slews and pin loads. It now has earliest-arrival
+       arcs.
+
+The derates were first measured with the port budgets against their
+reference pins inside the block. The clock path to a reference pin is
+derated too, which put 12.5 ps too much into the hold value of
+``coef_tx_ready`` at SS, so the model session now counts the budgets from
+the clock at its port, as the comparison and a chip do.
+
+Two terms remain after these fixes, and they set the bounds:
+
+* The check values leave out the transition of the chip's driver at the
+  input (15 to 18 ps from the constraints' BUFx4 at SS), which slows the
+  first cell inside. This makes a model up to 5.0 ps optimistic in setup
+  (``rx_rst_n`` at SS) and 1.5 ps in hold.
+* At the outputs the model's latest arrival is up to 5.8 ps later and its
+  earliest up to 7.2 ps earlier than the netlist's (``hrdata`` at SS), which
+  is pessimistic both ways. Their earliest-arrival tables are not monotonic
+  in load below 11.5 fF, and the lookup at the 5 fF port load plus the
+  output's own 6.5 fF falls at the end of that range. This was not traced
+  further.
+
+A port may therefore be 6 ps optimistic (``MODELS_BOUND``), above the
+5.0 ps of the input transition and below the block's own hold margin of
+6.6 ps at FF (r13). It may be 10 ps pessimistic (``MODELS_PESSIMISM``), the
+7.2 ps of the output tables rounded up. The arrival of ``tx_fclk`` may differ by 6 ps
+either way. A pessimistic model is safe at the chip, so the wider bound only
+has to catch a wrong arc. A rebuilt database whose comparison exceeds
+either bound needs its cause found before the bound is raised. These are
+the widest rows of the comparison after the fixes:
+
+.. code-block:: text
+
+    func   ss  pattern             264    43.6     +3.5 pat_yi_data[17]            +1.5 pat_xi_valid           PASS
+    func   ss  ahb                 182     0.0     -5.8 hrdata[0]                  -7.0 hrdata[24]             PASS
+    func   ss  reset                 2     0.0     +5.0 rx_rst_n                      -                        PASS
+    shift  ss  ahb                  70     0.0     -4.6 hrdata[0]                  -7.2 hrdata[24]             PASS
+    shift  ss  scan                 32     0.0     -5.2 scan_out[7]                -2.7 scan_out[0]            PASS
+    compare: PASS, 42 rows within 6 ps optimistic and 10 ps pessimistic
+
+``make handoff-models-bad`` makes the setup arc of ``cap_xi_data[5]`` 200 ps
+longer in a copy of the func SS model, and the comparison must fail on that
+port:
+
+.. code-block:: text
+
+    func   ss  capture             264     0.0   -198.7 cap_xi_data[5]             -0.4 cap_yq_data[7]         FAIL, setup differs by -198.7 ps at cap_xi_data[5], pessimistic
+    compare: FAIL, 1 of 7 rows fail

@@ -2,12 +2,14 @@
 # Every mode and corner is timed twice, once from its model in a one-instance
 # wrapper and once from the final netlist with SPEF, and the slack at every
 # port is compared. The models are built first if needed.
-# MODELS_BOUND is the largest difference in ps that a port may show. The
-# writer leaves the derates out of every check value and a model carries no
-# clock reconvergence credit. Each is worth at most 10% (5% early and 5% late)
-# of the clock and data path inside the block, which at SS stays within about
-# 400 ps at the ports, so 40 ps passes them and a wrong arc shows above it.
-MODELS_BOUND ?= 40
+# A port may be MODELS_BOUND ps optimistic against the netlist and
+# MODELS_PESSIMISM ps pessimistic, once the netlist's reconvergence credit is
+# taken out. What remains is the transition at an input, which the scalar
+# checks leave out (up to 5 ps optimistic at SS), and the delay tables at the
+# port load (up to 7.2 ps pessimistic). MODELS_BOUND stays below the block's
+# hold margin of 6.6 ps at FF.
+MODELS_BOUND ?= 6
+MODELS_PESSIMISM ?= 10
 MODELS_JOBS ?= 4
 MODELS_WORK = $(HANDOFF_OUT)/compare
 MODELS_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach tag,ss ff tt,$(mode)_$(tag)))
@@ -30,7 +32,8 @@ endef
 
 handoff-models:
 	@$(MAKE) --no-print-directory -j$(MODELS_JOBS) handoff-models-reports
-	@COMPARE_WORK=$(MODELS_WORK) COMPARE_RUNS="$(MODELS_RUNS)" COMPARE_BOUND=$(MODELS_BOUND) $(MODELS_RESULT)
+	@COMPARE_WORK=$(MODELS_WORK) COMPARE_RUNS="$(MODELS_RUNS)" COMPARE_BOUND=$(MODELS_BOUND) \
+	  COMPARE_PESSIMISM=$(MODELS_PESSIMISM) $(MODELS_RESULT)
 
 handoff-models-reports: $(MODELS_REPORTS)
 
@@ -54,7 +57,7 @@ handoff-models-bad: $(MODELS_WORK)/netlist_func_ss.txt $(HANDOFF_OUT)/$(BLOCK)_f
 	@cp $(MODELS_WORK)/netlist_func_ss.txt $(MODELS_BAD_WORK)/
 	$(call models_session,model,func_ss,$(MODELS_BAD_WORK)/model_func_ss.txt,COMPARE_LIBERTY=$(MODELS_BAD_WORK)/$(BLOCK)_func_ss.lib)
 	@COMPARE_WORK=$(MODELS_BAD_WORK) COMPARE_RUNS=func_ss COMPARE_BOUND=$(MODELS_BOUND) \
-	  $(MODELS_RESULT) > $(MODELS_BAD_WORK)/result.log 2>&1; status=$$?; \
+	  COMPARE_PESSIMISM=$(MODELS_PESSIMISM) $(MODELS_RESULT) > $(MODELS_BAD_WORK)/result.log 2>&1; status=$$?; \
 	sed 's/^/handoff-models-bad: /' $(MODELS_BAD_WORK)/result.log; \
 	if [ $$status -eq 0 ]; then echo "handoff-models-bad: FAIL, the edited model passed"; exit 1; fi; \
 	if ! grep -qF 'setup differs by' $(MODELS_BAD_WORK)/result.log || \

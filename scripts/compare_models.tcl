@@ -153,17 +153,7 @@ if {$side eq "netlist" && $mode eq "shift"} {
 }
 
 # slack at every port and the forwarded clock at its pin
-sta::worst_slack_cmd max
-set clocks {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clocks [get_full_name $source]
-  }
-}
-set lines {}
-foreach port [get_ports *] {
-  set name [get_name $port]
-  if {$name in $clocks && [get_property $port direction] eq "input"} continue
+proc port_slacks {port} {
   set endpoint [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   set slacks {}
   foreach check {max min} {
@@ -176,7 +166,23 @@ foreach port [get_ports *] {
     }
     lappend slacks [expr {$worst eq "none" ? "none" : [format %.2f $worst]}]
   }
-  lappend lines "port $name [join $slacks { }]"
+  return $slacks
+}
+
+sta::worst_slack_cmd max
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+set lines {}
+set port_slack {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {$name in $clocks && [get_property $port direction] eq "input"} continue
+  dict set port_slack $name [port_slacks $port]
+  lappend lines "port $name [join [dict get $port_slack $name] { }]"
 }
 
 set vertex [lindex [[sta::find_pin tx_fclk] vertices] 0]
@@ -202,6 +208,25 @@ foreach transition {rise fall} {
     }
     lappend lines "clock tx_fclk $transition $side_name $found"
   }
+}
+
+# reconvergence credit
+# The model's clock pins are the only points that its launch and capture
+# clock paths share, so it never gets the credit that the netlist takes for
+# the clock path inside the block ahead of the forwarded clock. Each output
+# is timed again on the netlist without reconvergence, and the comparison
+# takes the difference out.
+if {$side eq "netlist"} {
+  sta::set_crpr_enabled 0
+  foreach port [all_outputs] {
+    set name [get_name $port]
+    set credits {}
+    foreach slack [dict get $port_slack $name] plain [port_slacks $port] {
+      lappend credits [expr {$slack eq "none" || $plain eq "none" ? "none" : [format %.2f [expr {$slack - $plain}]]}]
+    }
+    lappend lines "credit $name [join $credits { }]"
+  }
+  sta::set_crpr_enabled 1
 }
 
 write_file $report.tmp [join $lines \n]\n

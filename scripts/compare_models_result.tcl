@@ -1,6 +1,7 @@
 set work_dir $::env(COMPARE_WORK)
 set runs $::env(COMPARE_RUNS)
 set bound $::env(COMPARE_BOUND)
+set pessimism $::env(COMPARE_PESSIMISM)
 
 # port groups, by mode
 # In shift the constraints cut every path from cap_* and hold the resets
@@ -23,11 +24,14 @@ proc read_report {path} {
   set lines [split [string trimright [read $handle] \n] \n]
   close $handle
   set ports {}
+  set credits {}
   set clock {}
   set number {(-?\d+\.\d+|none)}
   foreach line $lines {
     if {[regexp "^port (\\S+) $number $number\$" $line -> name setup hold]} {
       dict set ports $name [list $setup $hold]
+    } elseif {[regexp "^credit (\\S+) $number $number\$" $line -> name setup hold]} {
+      dict set credits $name [list $setup $hold]
     } elseif {[regexp "^clock tx_fclk (rise|fall) (max|min) $number\$" $line -> transition side time]} {
       dict set clock "$transition $side" $time
     } else {
@@ -37,7 +41,7 @@ proc read_report {path} {
   if {![dict size $ports] || [dict size $clock] != 4} {
     error "$path: [dict size $ports] ports and [dict size $clock] clock arrivals"
   }
-  return [list $ports $clock]
+  return [list $ports $clock $credits]
 }
 
 proc group_of {name} {
@@ -49,6 +53,14 @@ proc group_of {name} {
     }
   }
   return ""
+}
+
+# expr would drop the sign of a positive difference
+proc signed {value} {
+  if {$value eq ""} {
+    return -
+  }
+  return [format %+.1f $value]
 }
 
 # worst difference, model less netlist, by magnitude
@@ -64,16 +76,20 @@ set rows {}
 foreach run $runs {
   lassign [split $run _] mode tag
   if {[catch {
-    lassign [read_report $work_dir/netlist_${mode}_$tag.txt] netlist_ports netlist_clock
+    lassign [read_report $work_dir/netlist_${mode}_$tag.txt] netlist_ports netlist_clock netlist_credits
     lassign [read_report $work_dir/model_${mode}_$tag.txt] model_ports model_clock
+    if {![dict size $netlist_credits]} {
+      error "$work_dir/netlist_${mode}_$tag.txt: no reconvergence credit"
+    }
   } message]} {
-    lappend rows [list $mode $tag all - - - - "FAIL, $message"]
+    lappend rows [list $mode $tag all - - - - - - "FAIL, $message"]
     incr failures
     continue
   }
 
   foreach {group patterns} $groups {
     set timed 0
+    set credit 0.0
     set setup ""
     set hold ""
     set setup_port ""
@@ -85,18 +101,32 @@ foreach run $runs {
         lappend problems "$name is not in the model"
         continue
       }
-      foreach check {setup hold} netlist_slack $slacks model_slack [dict get $model_ports $name] {
+      set port_credits {0.0 0.0}
+      if {[dict exists $netlist_credits $name]} {
+        set port_credits [dict get $netlist_credits $name]
+      }
+      foreach check {setup hold} netlist_slack $slacks model_slack [dict get $model_ports $name] port_credit $port_credits {
         if {$netlist_slack eq "none" && $model_slack eq "none"} continue
         if {$netlist_slack eq "none" || $model_slack eq "none"} {
           lappend problems "$name $check is timed in the [expr {$model_slack eq {none} ? {netlist only} : {model only}}]"
           continue
         }
+        if {$port_credit eq "none"} {
+          lappend problems "$name $check has no reconvergence credit"
+          continue
+        }
         incr timed
-        set difference [expr {$model_slack - $netlist_slack}]
+        set credit [expr {max($credit, $port_credit)}]
+        set difference [expr {$model_slack - ($netlist_slack - $port_credit)}]
         set worst [worse [set $check] $difference]
         if {$worst != [set $check]} {
           set $check $worst
           set ${check}_port $name
+        }
+        if {$difference > $bound} {
+          lappend problems "$check differs by [format %+.1f $difference] ps at $name, optimistic"
+        } elseif {$difference < -$pessimism} {
+          lappend problems "$check differs by [format %+.1f $difference] ps at $name, pessimistic"
         }
       }
     }
@@ -107,19 +137,14 @@ foreach run $runs {
     } elseif {!$timed} {
       lappend problems "no port is timed"
     }
-    foreach check {setup hold} {
-      if {[set $check] ne "" && abs([set $check]) > $bound} {
-        lappend problems "$check differs by [format %.1f [set $check]] ps at [set ${check}_port]"
-      }
-    }
     set result PASS
     if {[llength $problems]} {
       set result "FAIL, [join [lrange $problems 0 2] {; }][expr {[llength $problems] > 3 ? " and [expr {[llength $problems] - 3}] more" : ""}]"
       incr failures
     }
-    set setup_text [expr {$setup eq "" ? "-" : [format %+.1f $setup]}]
-    set hold_text [expr {$hold eq "" ? "-" : [format %+.1f $hold]}]
-    lappend rows [list $mode $tag $group $timed $setup_text $setup_port $hold_text $hold_port $result]
+    set setup_text [signed $setup]
+    set hold_text [signed $hold]
+    lappend rows [list $mode $tag $group $timed [format %.1f $credit] $setup_text $setup_port $hold_text $hold_port $result]
   }
 
   # forwarded clock, latest and earliest arrival at the pin
@@ -149,17 +174,19 @@ foreach run $runs {
     set result "FAIL, [join $problems {; }]"
     incr failures
   }
-  set late_text [expr {$late eq "" ? "-" : [format %+.1f $late]}]
-  set early_text [expr {$early eq "" ? "-" : [format %+.1f $early]}]
-  lappend rows [list $mode $tag "forwarded clock" 4 $late_text "tx_fclk late" $early_text "tx_fclk early" $result]
+  set late_text [signed $late]
+  set early_text [signed $early]
+  lappend rows [list $mode $tag "forwarded clock" 4 - $late_text "tx_fclk late" $early_text "tx_fclk early" $result]
 }
 
-set format "%-6s %-3s %-16s %6s %8s %-22s %8s %-22s %s"
-set lines [list [format $format mode tag group checks setup "worst at" hold "worst at" result]]
+set format "%-6s %-3s %-16s %6s %7s %8s %-22s %8s %-22s %s"
+set lines [list [format $format mode tag group checks credit setup "worst at" hold "worst at" result]]
 foreach row $rows {
   lappend lines [format $format {*}$row]
 }
-lappend lines "" "Differences are model less netlist slack in ps (arrival for the forwarded clock), bound $bound ps."
+lappend lines "" "Differences are model less netlist slack in ps, with the netlist's largest clock reconvergence credit" \
+  "in the group (credit) taken out, and arrival for the forwarded clock. A port may be $bound ps optimistic" \
+  "and $pessimism ps pessimistic, the forwarded clock $bound ps either way."
 set table [join $lines \n]
 puts $table
 set handle [open $work_dir/compare.txt w]
@@ -170,4 +197,4 @@ if {$failures} {
   puts "compare: FAIL, $failures of [llength $rows] rows fail"
   exit 1
 }
-puts "compare: PASS, [llength $rows] rows within $bound ps"
+puts "compare: PASS, [llength $rows] rows within $bound ps optimistic and $pessimism ps pessimistic"

@@ -331,11 +331,14 @@ loads in fF, so the standard cell libraries must be read first.} ""
 every input, so that the chip's own drivers are counted once. The kit's SRAM
 views are typical-only and are read at every corner, so every arc through
 an SRAM is an estimate.} ""
-    lappend lines {The models give tx_fclk no arcs, because write_timing_model times the pin
-that carries the forwarded clock from itself, and those arcs are removed.
-In func mode pat_* have no arcs either, because the tool does not follow a
-clock divided inside the block. The pattern port is timed inside the block
-against the forwarded clock at its pins.} ""
+    lappend lines {write_timing_model gives tx_fclk arcs from the pin itself, gives pat_* no
+arcs in func mode and the scan ports behind clock gates none in shift mode.
+Those arcs are replaced or added from STA of the final database, and each
+says so in a comment. Every clock-to-output arc also has two arcs with the
+earliest arrival, one for each output transition, for hold at the chip.
+The check values of the inputs include the block's own derates, because a
+chip's set_timing_derate -cell_delay does not reach a check arc. The chip
+derates the delay arcs like any cell.} ""
     lappend lines {The abstract blocks M1 to M7 over the whole outline. VDD and VSS are pins
 on their M9 straps and on the M8 mesh below them, and M8 and M9 are free
 elsewhere. The pins of the abstract match the pin shapes and labels of the

@@ -52,8 +52,20 @@ proc replace_line {text line replacement} {
 }
 
 set text [read_file $sdc($mode)]
+set derate_commands [regexp -all -inline -line {^set_timing_derate .*$} $text]
+if {![llength $derate_commands]} {
+  error "$sdc($mode): no set_timing_derate"
+}
 set text [replace_line $text {set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]} \
   {{set_drive 0 [all_inputs]}}]
+
+# The port budgets count from the clock at its port here, as at a chip that
+# reads the model. Against a reference pin inside the block, the derate of
+# its clock path and the reconvergence credit would join the check values
+# measured below (12.5 ps at coef_tx_ready on func SS). The writer itself
+# leaves port delays out.
+set budget_clocks [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $text]]
+set text [regsub -all {\[at_mean_arrival (\w+)\]} $text {[list -clock \1]}]
 set model_sdc $work_dir/${mode}_model.sdc
 write_file $model_sdc $text
 
@@ -61,6 +73,9 @@ set ::clock_tree_built 1
 read_constraints $model_sdc
 
 # reference pins of the port budgets
+foreach call $budget_clocks {
+  eval [string range $call 1 end-1]
+}
 set handle [open $work_dir/[file rootname [file tail $liberty]].reference w]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
@@ -251,96 +266,55 @@ foreach port [all_inputs -no_clocks] {
   puts "latency-free setup arc on $name: $transitions $values"
 }
 
-# earliest clock-to-output
-# The writer gives each output one arc for each clock, from the latest
-# arrival, which a top then uses for hold as well. Where an output is a
-# choice among registers, as the coefficient data are (a queue entry picked
-# by a read pointer), the earliest arrival lies up to 254 ps before the latest
-# at SS (run r11), so hold at the top read up to 195 ps optimistic. Each such
-# arc gets a second one from the same clock pin with the earliest arrival.
-# STA takes the later of the two arcs for setup and the earlier for hold.
-# The earliest arrival is written as two arcs, one for each output
-# transition, because OpenSTA takes a second arc with the same pins, type and
-# transitions as the first for a copy of it and times both with the first
-# one's tables (seen on run r11's func SS model: the hold difference stayed
-# at 195.2 ps with one combined arc, and fell to 19.6 ps with the two).
-set clock_of_port {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    if {[get_property $source is_port]} {
-      dict set clock_of_port [get_full_name $source] [get_name $clock]
-    }
-  }
-}
-set early_edges {}
-set early_count 0
-foreach port [all_outputs] {
-  set name [get_name $port]
-  if {$name eq "tx_fclk"} continue
-  lassign [pin_body $text $name] start end
-  set body [string range $text $start $end]
-  foreach {-> related} [regexp -all -inline {related_pin : "([^"]+)";\n\s*timing_type : rising_edge;} $body] {
-    if {![dict exists $clock_of_port $related]} {
-      error "$liberty: arc on $name from $related, which is no clock port"
-    }
-    set clock [dict get $clock_of_port $related]
-    dict set early_edges $related $name [list [list $clock rise] [list $clock rise]]
-  }
-}
-dict for {related edges} $early_edges {
-  set tables [port_tables $edges $loads min]
-  dict for {name -} $edges {
-    # The earliest arrival never lies after the writer's latest.
-    lassign [pin_body $text $name] start end
-    set body [string range $text $start $end]
-    set pattern "related_pin : \"$related\";"
-    append pattern {\n\s*timing_type : rising_edge;\n\s*cell_rise\(template_\d+\) \{\n\s*index_1\("[^"]+"\);\n\s*values\("([^"]+)"\);}
-    if {![regexp $pattern $body -> late]} {
-      error "$liberty: no rise table of the arc on $name from $related"
-    }
-    foreach early [dict get $tables $name rise] value [split [string map {" " ""} $late] ,] {
-      if {$early > $value + 0.5} {
-        error "$liberty: earliest rise at $name from $related, $early, lies after the latest, $value"
+# forwarded clock arcs
+# STA times the early edge of tx_fclk_out with the early slews and pin
+# loads, which put it 15 to 18 ps before the late edge at SS on the same
+# path. The clock therefore gets two more arcs with the earliest arrival, one
+# for each edge, as every other output does.
+proc clock_arcs {text kind note} {
+  global loads index
+  set edges {tx_fclk {{tx_fclk_out rise} {tx_fclk_out fall}}}
+  set late [port_tables $edges $loads]
+  set early [port_tables $edges $loads min]
+  foreach transition {rise fall} {
+    foreach value [dict get $early tx_fclk $transition] limit [dict get $late tx_fclk $transition] {
+      if {$value > $limit + 0.5} {
+        error "earliest $transition at tx_fclk, $value, lies after the latest, $limit"
       }
     }
-    foreach transition {rise fall} {
-      set arcs [arc_group "added from STA of the final database, earliest $transition after $related rises" \
-        $related rising_edge $index [dict get $tables $name] $transition]
-      set text [add_arcs $text $name $arcs]
-    }
-    incr early_count
   }
+  set text [add_arcs $text tx_fclk [arc_group "added from STA of the final database, $note" \
+    core_clk $kind $index [dict get $late tx_fclk]]]
+  foreach transition {rise fall} {
+    set text [add_arcs $text tx_fclk [arc_group "added from STA of the final database, earliest $transition, $note" \
+      core_clk $kind $index [dict get $early tx_fclk] $transition]]
+  }
+  return $text
 }
-puts "earliest clock-to-output arcs: $early_count"
 
 if {$mode eq "func"} {
   # pattern outputs and forwarded clock
   # The writer relates outputs only to clocks defined on input ports, and
-  # tx_fclk is generated inside the block, so it writes no arc for pat_*. Both
-  # arcs are taken from the latest arrival at the port after a rising edge of
-  # core_clk, which launches tx_fclk, through the divider.
+  # tx_fclk is generated inside the block, so it writes no arc for pat_*. Each
+  # gets an arc from the latest arrival at the port after a rising edge of
+  # core_clk, which launches tx_fclk, through the divider, and its earliest
+  # arcs below with the other outputs.
   set edges {}
   foreach port [port_names {pat_*}] {
     dict set edges $port {{tx_fclk rise} {tx_fclk rise}}
   }
-  dict set edges tx_fclk {{tx_fclk_out rise} {tx_fclk_out fall}}
   set tables [port_tables $edges $loads]
   foreach port [port_names {pat_*}] {
     set arcs [arc_group "added from STA of the final database, latest arrival after core_clk rises" \
       core_clk rising_edge $index [dict get $tables $port]]
     set text [add_arcs $text $port $arcs]
   }
-  set arcs [arc_group "added from STA of the final database, insertion of tx_fclk_out through the divider" \
-    core_clk rising_edge $index [dict get $tables tx_fclk]]
-  set text [add_arcs $text tx_fclk $arcs]
+  set text [clock_arcs $text rising_edge "insertion of tx_fclk_out through the divider"]
 } else {
   # forwarded clock
   # In shift tx_fclk carries core_clk through the test mux, so both edges
   # follow the same edge of core_clk.
-  set tables [port_tables {tx_fclk {{tx_fclk_out rise} {tx_fclk_out fall}}} $loads]
-  set arcs [arc_group "added from STA of the final database, insertion of tx_fclk_out through the test mux" \
-    core_clk combinational $index [dict get $tables tx_fclk]]
-  set text [add_arcs $text tx_fclk $arcs]
+  set text [clock_arcs $text combinational "insertion of tx_fclk_out through the test mux"]
 
   # scan ports behind clock gates
   # OpenSTA passes no clock through an ICG whose SE pin is held at 1, so the
@@ -370,6 +344,152 @@ if {$mode eq "func"} {
     set text [add_arcs $text $port [string range $arcs 1 end]]
   }
 }
+
+# earliest clock-to-output
+# The writer gives each output one arc for each clock, from the latest
+# arrival, which a top then uses for hold as well. Where an output is a
+# choice among registers, as the coefficient data are (a queue entry picked
+# by a read pointer), the earliest arrival lies up to 254 ps before the latest
+# at SS (run r11), so hold at the top read up to 195 ps optimistic. Every
+# rising-edge arc, the pattern and gated scan arcs added above included, gets
+# a second one from the same clock pin with the earliest arrival. STA takes
+# the later of the two arcs for setup and the earlier for hold.
+# The earliest arrival is written as two arcs, one for each output
+# transition, because OpenSTA takes a second arc with the same pins, type and
+# transitions as the first for a copy of it and times both with the first
+# one's tables (seen on run r11's func SS model: the hold difference stayed
+# at 195.2 ps with one combined arc, and fell to 19.6 ps with the two).
+# The pattern outputs are searched from the edges of tx_fclk, which launches
+# them. In shift the clock gates are still open here, as for the gated arcs.
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      dict set clock_of_port [get_full_name $source] [get_name $clock]
+    }
+  }
+}
+set early_edges {}
+set early_count 0
+foreach port [all_outputs] {
+  set name [get_name $port]
+  if {$name eq "tx_fclk"} continue
+  lassign [pin_body $text $name] start end
+  set body [string range $text $start $end]
+  foreach {-> related} [regexp -all -inline {related_pin : "([^"]+)";\n\s*timing_type : rising_edge;} $body] {
+    if {![dict exists $clock_of_port $related]} {
+      error "$liberty: arc on $name from $related, which is no clock port"
+    }
+    set clock [dict get $clock_of_port $related]
+    if {$mode eq "func" && [string match pat_* $name]} {
+      set clock tx_fclk
+    }
+    dict set early_edges $related $name [list [list $clock rise] [list $clock rise]]
+  }
+}
+dict for {related edges} $early_edges {
+  set tables [port_tables $edges $loads min]
+  dict for {name -} $edges {
+    # The earliest arrival never lies after the latest arc's.
+    lassign [pin_body $text $name] start end
+    set body [string range $text $start $end]
+    set pattern "related_pin : \"$related\";"
+    append pattern {\n\s*timing_type : rising_edge;\n\s*cell_rise\(template_\d+\) \{\n\s*index_1\("[^"]+"\);\n\s*values\("([^"]+)"\);}
+    if {![regexp $pattern $body -> late]} {
+      error "$liberty: no rise table of the arc on $name from $related"
+    }
+    foreach early [dict get $tables $name rise] value [split [string map {" " ""} $late] ,] {
+      if {$early > $value + 0.5} {
+        error "$liberty: earliest rise at $name from $related, $early, lies after the latest, $value"
+      }
+    }
+    foreach transition {rise fall} {
+      set arcs [arc_group "added from STA of the final database, earliest $transition after $related rises" \
+        $related rising_edge $index [dict get $tables $name] $transition]
+      set text [add_arcs $text $name $arcs]
+    }
+    incr early_count
+  }
+}
+puts "earliest clock-to-output arcs: $early_count outputs"
+
+# derates in the check values
+# The writer leaves every derate out. A top's set_timing_derate -cell_delay
+# then reaches the model's delay arcs as it reaches the cells inside, but not
+# its setup and hold values, which are check arcs. Each check value of an
+# input is therefore moved by the change in that input's worst slack when the
+# block's own derates are applied, so that it holds the late data and early
+# clock inside the block (or the reverse for hold).
+proc input_slacks {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    foreach key {max_rise max_fall min_rise min_fall} {
+      dict set slacks [get_name $port] $key [get_property $port slack_$key]
+    }
+  }
+  return $slacks
+}
+
+set underated [input_slacks]
+foreach command $derate_commands {
+  eval $command
+}
+set derated [input_slacks]
+
+set derated_count 0
+foreach port [all_inputs -no_clocks] {
+  set name [get_name $port]
+  lassign [pin_body $text $name] start end
+  set lines {}
+  set related ""
+  set check ""
+  set transition ""
+  set related_pins {max {} min {}}
+  foreach line [split [string range $text $start $end] \n] {
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+      set check ""
+    }
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    if {[regexp {^(\s*)timing_type : (\w+)_(rising|falling);} $line -> indent type]} {
+      set classes {setup max recovery max hold min removal min}
+      if {[dict exists $classes $type]} {
+        set check [dict get $classes $type]
+        dict lappend related_pins $check $related
+        lappend lines $line "$indent/* block derates included */"
+        continue
+      }
+    }
+    if {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> transition table]} {
+      if {$table ne "scalar"} {
+        error "$liberty: check on $name from $related is a table, not a scalar"
+      }
+    }
+    if {$check ne "" && $transition ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> before value after]} {
+      set key ${check}_$transition
+      set plain [dict get $underated $name $key]
+      set with [dict get $derated $name $key]
+      # A check that the constraints leave untimed keeps its value.
+      if {$plain ne $with} {
+        if {![string is double -strict $plain] || ![string is double -strict $with] || [string match -nocase *inf* $plain$with]} {
+          error "$liberty: no $key slack from $name ($plain without derates, $with with them)"
+        }
+        set line $before[format %.5f [expr {$value + $plain - $with}]]$after
+      }
+      set transition ""
+    }
+    lappend lines $line
+  }
+  dict for {check pins} $related_pins {
+    if {[llength [lsort -unique $pins]] > 1} {
+      error "$liberty: $name has $check checks from [join [lsort -unique $pins] {, }], whose derates cannot be told apart"
+    }
+  }
+  if {[llength [dict get $related_pins max]] || [llength [dict get $related_pins min]]} {
+    set text [string replace $text $start $end [join $lines \n]]
+    incr derated_count
+  }
+}
+puts "derated check values on $derated_count inputs"
 
 # every port that is timed has an arc
 set required {tx_fclk}

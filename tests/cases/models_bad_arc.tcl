@@ -12,7 +12,7 @@ if {$start < 0} {
 }
 set end [string first "\n    \}\n" $text $start]
 set body [string range $text $start $end]
-if {![regexp -indices {timing_type : setup_rising;\n\s*rise_constraint\(scalar\) \{\n\s*values\("([-0-9.]+)"\);\n\s*\}\n\s*fall_constraint\(scalar\) \{\n\s*values\("([-0-9.]+)"\);} \
+if {![regexp -indices {timing_type : setup_rising;\n(?:\s*/\*[^\n]*\*/\n)*\s*rise_constraint\(scalar\) \{\n\s*values\("([-0-9.]+)"\);\n\s*\}\n\s*fall_constraint\(scalar\) \{\n\s*values\("([-0-9.]+)"\);} \
   $body -> rise fall]} {
   error "$::env(MODELS_GOOD): no scalar setup arc on $port"
 }

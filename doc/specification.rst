@@ -1222,3 +1222,115 @@ It does not include, or covers only in part:
   scan.
 * Five mutants that the testbench does not catch, listed with their reasons
   in section Mutants.
+
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS.COEF_STALL (interface specification, Outcome codes),
+so that firmware can tell which coefficient channel held ``ready`` low when a
+calibration ends with COEF_TIMEOUT. It is a functional ECO on release 1.0's
+final database. ``rtl/``, the flow and release 1.0's sign-off configuration
+are unchanged, and ``make`` still rebuilds release 1.0 exactly.
+
+Change
+~~~~~~
+
+The change is kept in ``eco/``, and ``make eco-src`` applies it to a copy of
+``rtl/`` and ``tb/``:
+
+* The coefficient writer gives, for each channel, whether its stall count
+  has reached max(COEF_TIMEOUT, 1). In the cycle after the writer timed out
+  the count of an expired channel has moved on by one, so the flag is set
+  exactly on the channels that timed out.
+* The sequencer loads a two-bit stall mask with those flags when
+  ``writer_timeout_seen`` is 1, which is the cycle in which OUTCOME takes
+  COEF_TIMEOUT or, if an ABORT or a receive reset wins, another outcome.
+  STATUS[13:12] shows the mask while OUTCOME is COEF_TIMEOUT and 0 under any
+  other outcome, so the field changes exactly when OUTCOME does.
+* The testbench's ``coef_stall`` test covers the cases of the interface
+  specification. It fails on release 1.0's RTL and passes on the patched
+  copy.
+
+Two flops hold the new state. A mask captured in the timeout cycle itself
+would need two flops more, to keep the old mask visible for the one cycle
+before OUTCOME changes, and four new flops do not fit the scan chains (see
+Scan below).
+
+The ECO's bench list has 12 runs, the most that the sign-off command takes:
+the new ``coef_stall`` run replaces the third seed of ``resets``, which
+still runs in ``make crossing-test``.
+
+ECO stage
+~~~~~~~~~
+
+``make eco-final`` runs the change on release 1.0's final database, in the
+order of release 1.0's own ECO stage:
+
+1. The copy is synthesized with the released script. That netlist is the
+   reference of the ECO's equivalence check.
+2. ``scripts/eco_taps.py`` finds in release 1.0's final netlist the net that
+   selects the register path of a read answer, by simulating the netlist on
+   random register values. Only this one net is tapped. Every other input of
+   the new logic is a register output.
+3. The new next-state logic, written on those nets in
+   ``eco/coef_stall_cone.sv``, is mapped by Yosys and ABC with the released
+   library and script, to 108 cells.
+4. The ECO stage reads the database with its parasitics, starts incremental
+   global routing, adds the two mask flops and the cone and moves the D pins
+   of ``u_regs.ack_rdata[12]`` and ``[13]`` to the cone, which ORs the new
+   term into their old next state. Every start cell is locked, and the new
+   cells are placed at the mean of the pins that they connect and then
+   legalized. Fill is removed only around the new cells.
+5. It stitches the mask flops into the scan chains, puts hold buffers on
+   the new scan links where the fast corner needs them, routes, checks that
+   every net has wire, refills and writes the new chain list.
+6. The released finish stage extracts and times the result in a session of
+   its own, and writes the final views.
+
+A miss after extraction is mended by running the stage again with new
+settings. No repair is made after routing.
+
+Each mask flop hangs on the ungated ``core_clk`` leaf of
+``u_sequencer.writer_timeout_seen``, whose registered timeout loads it. The
+writer, sequencer and register file have no clock gate, and a mask flop on a
+solver leaf would see no edge in WRITE, when the solver's gate is closed.
+
+Scan
+~~~~
+
+Release 1.0 has six chains of 1,107 flops and two (0 and 4) of 1,106, so
+one mask flop goes into each of chains 0 and 4, and every chain then holds
+1,107 flops. Each is put ahead of the flop of its own clock tree that adds
+the least wire, away from the lockup latches. Chains 0 and 4 now invert, so
+the scan table of the integration notes changes with release 1.1.
+
+ECO goals
+~~~~~~~~~
+
+The ECO's sign-off configuration bounds the change, from its size before
+the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added
+     - 122
+     - 108 cone cells, 2 flops, and at most 2 hold buffers on each of the 6
+       pins that the stage repairs (the SI pins of the mask flops and of the
+       flops behind them, and the mask flops' D pins)
+   * - cells removed, resized, moved
+     - 0
+     - every start cell is locked, and only fill is taken out
+   * - nets rerouted
+     - 237
+     - 190 nets on the new cells' pins (108 cone outputs, 64 released nets
+       that the cone reads, the mask flops' QN, clock and scan enable nets,
+       the 2 scan nets they join and up to 12 hold buffer nets), and a
+       quarter more for the neighbours that detailed routing rips up
+
+The [frozen] table keeps ports, pins, pin order, outline, placement and the
+clock tree as released. Its only exceptions are the two mask flops, which
+are new sinks of the clock tree.

@@ -3,7 +3,8 @@ Monsoon-LBC design review
 
 The plan was reviewed for ordinary operation (O), limits, errors and mode
 changes (L) and budgets (B), and a second review of the revised plan gave the
-findings R1 to R6. Every finding below has been fixed in the specification.
+findings R1 to R6. The plan of release 1.1, the coefficient stall status as
+an ECO, was reviewed in the same way and gave E1 to E4. Every finding below has been fixed in the specification.
 Bench runs are named by their ``test=`` plusarg, model tests by their names in
 ``model/test_lbc_model.py``.
 
@@ -193,3 +194,42 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        resets, clock-gate enables and the divider driven from the last one.
      - reset paths timed in run r13's sign-off (recovery and removal in each
        corner), bench run test=resets (all resets from a random state), and make reset-xcheck
+   * - E1
+     - With the order incremental route, extraction, repair, a hold buffer on
+       a new scan link has two nets with no guides or wire, and extraction in
+       the same session drops the router's patches.
+     - high
+     - The released ECO stage's order: incremental global routing before any
+       edit, edits and hold buffers, detailed routing, the routed-net check,
+       and extraction and timing in a session of their own. A miss is mended
+       by running the stage again.
+     - the ECO stage's routed-net check, and the routing and LVS checks of
+       the ECO's sign-off in runs r15 and r16
+   * - E2
+     - A mask flop on a solver leaf sees no edge in WRITE, when the solver's
+       gate is closed, and reads 00 after a timeout.
+     - high
+     - The mask flops hang on the ungated core_clk leaf of
+       ``u_sequencer.writer_timeout_seen``.
+     - bench run test=coef_stall (transmit-only stall reads 01), and gatesim
+       and equiv on the ECO's final netlist in runs r15 and r16
+   * - E3
+     - New flops in a chain change its length and, for an odd count, its
+       polarity, so a test program written from release 1.0's notes no
+       longer loads it.
+     - medium
+     - No chain passes 1,107 flops, the ECO writes the new chain list, and
+       the integration notes' scan table gives release 1.1's chains as a
+       change at the ports.
+     - make scan-shift on the ECO's final database against its chain list,
+       in runs r15 and r16
+   * - E4
+     - With COEF_TIMEOUT at 0 every channel meets "ready low for
+       COEF_TIMEOUT cycles", while the writer expires only a channel with
+       valid high and ready low, so a bench from the plan expects 11 where
+       the RTL gives 01.
+     - low
+     - A bit is 1 when its channel had valid high and ready low for the last
+       max(COEF_TIMEOUT, 1) cycles, ending in the timeout cycle.
+     - bench run test=coef_stall (COEF_TIMEOUT 0 with one channel stalled),
+       run r14

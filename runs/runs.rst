@@ -147,3 +147,25 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 0 deck markers, no open net
      - 8,967
      - 54.2%
+   * - r14
+     - eco/ patches of f510067, on release 1.0's RTL and the patched copy
+     - bench only: coef_stall fails on release 1.0 (25 checks), passes on
+       the patch
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r15
+     - 07811e8, ECO on release 1.0 rebuilt
+     - ECO, final views and GDS; whole sign-off of the ECO, 29 passed,
+       record not yet written
+     - +48.4 (sign-off)
+     - 0
+     - +6.6 ps at FF in func (sign-off)
+     - 0
+     - 0 router, 0 deck markers, no open net
+     - 8,979
+     - 54.2%

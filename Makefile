@@ -217,7 +217,7 @@ define own_checks
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(1)/6_final.v SCAN_CHAINS=$(1)/scan_chains.txt \
 	  SCAN_OUT=build/scan_shift/$(4) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck RTL_LIST=$(2) RESET_NETLIST=$(3) RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1; \
-	$(MAKE) --no-print-directory reset-xcheck-final RESET_FINAL=$(1)/6_final.v RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1;
+	$(MAKE) --no-print-directory reset-xcheck-final RESET_FINAL=$(1)/6_final.v RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1
 endef
 
 .PHONY: signoff

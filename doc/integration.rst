@@ -8,6 +8,10 @@ on its east edge. The DSP clock spine reaches it at the north-east corner.
 Firmware drives it over AHB-Lite. Register and port behaviour is defined in
 the interface specification.
 
+These notes describe release 1.1, a functional ECO on release 1.0 that adds
+STATUS.COEF_STALL. Its pins, outline and port timing are release 1.0's, and
+its scan chains change (section Scan test).
+
 Figures that change from run to run are given in tables, each with the run
 that measured it.
 
@@ -19,16 +23,16 @@ that measured it.
      - Run
    * - die (LEF ``SIZE``)
      - 138.672 x 207.36 um
-     - r13
+     - r16
    * - core, at 2.16 um from each die edge
      - 134.352 x 203.04 um
-     - r13
+     - r16
    * - signal pins
      - 452
-     - r13
+     - r16
    * - supply pins
      - VDD and VSS straps on M8 and M9 in the LEF, on M9 in the DEF and GDS
-     - r13
+     - r16
 
 Pins
 ----
@@ -44,7 +48,7 @@ edge, measured from the south-west corner of the die.
      - Pins
      - Edge
      - Layer
-     - Span (um, r13)
+     - Span (um, r16)
    * - capture lane XI (``cap_xi_data``, ``cap_xi_valid``)
      - 33
      - west
@@ -234,28 +238,28 @@ fixes that reference to one register's clock pin.
    * - ``core_clk`` insertion from the corner pin
      - 350 ps
      - 321.8 ps
-     - r13
+     - r16
    * - ``tx_fclk`` insertion through the divider
      - 420 ps
      - 400.8 ps
-     - r13
+     - r16
    * - spread of the 33 pins of one pattern lane
      - 40 ps
      - 36.0 ps (YI)
-     - r13
+     - r16
    * - sampling offset spread in one capture lane
      - 20 ps
      - 13.4 ps (XI)
-     - r13
+     - r16
    * - sampling offset spread over all capture lanes
      - 60 ps
      - 17.1 ps
-     - r13
+     - r16
    * - mean clock arrival at the port registers, ``core_clk``, ``rx_fclk``,
        ``hclk``
      -
-     - 275.0, 205.0, 132.4 ps
-     - r13, sign-off
+     - 275.0, 205.0, 134.3 ps (release 1.0: 132.4 ps for ``hclk``)
+     - r16, sign-off
 
 Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
 among them, is an estimate, because the kit's SRAM views are typical-only.
@@ -475,12 +479,12 @@ so the chip may run no signal over the block on those layers either.
      - 12
      - x 11.56 to 130.36
      - y 2.151 to 205.209
-     - r13
+     - r16
    * - VSS
      - 13
      - x 6.16 to 135.76
      - y 2.151 to 205.209
-     - r13
+     - r16
 
 The specification limits static IR drop to 3% per rail, measured from the
 block's own M9 pins and counting 2 mW for each of the 19 SRAMs. The drop in
@@ -497,14 +501,14 @@ on each rail.
    * - VDD
      - 3%
      - 2.68%, at the tap SRAMs
-     - r13, sign-off
+     - r16, sign-off
    * - VSS
      - 3%
      - 2.75%
-     - r13, sign-off
+     - r16, sign-off
 
 The analysis takes the logic power from the activity of the workload bench
-run, 116.0 mW in all with the SRAMs on r13. Both drops are estimates,
+run, 116.0 mW in all with the SRAMs on r16. Both drops are estimates,
 because an SRAM's power is only what its Liberty view and the 2 mW allowance
 state.
 
@@ -601,7 +605,12 @@ netlist and SPEF or by other means:
        (routing, LVS and parasitics); every timing check passes
    * - r13
      - SIGNOFF PASS in both modes at SS, TT and FF, release 1.0 (commit
-       d857414); the model comparison passes 42 of 42 rows, worst 33.8 ps
+       d857414); the earlier model comparison passes 42 of 42 rows, worst
+       33.8 ps, against a bound of 40 ps
+   * - r16
+     - SIGNOFF PASS in both modes at SS, TT and FF, release 1.1 (the ECO's
+       final database); the model comparison passes 42 of 42 rows within
+       6 ps optimistic and 10 ps pessimistic
 
 Timing model comparison
 -----------------------

@@ -1334,3 +1334,24 @@ the run:
 The [frozen] table keeps ports, pins, pin order, outline, placement and the
 clock tree as released. Its only exceptions are the two mask flops, which
 are new sinks of the clock tree.
+
+Release
+~~~~~~~
+
+Release 1.1 is commit 2fcdcae. Run r16 built release 1.0 and the ECO with
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone into an
+empty build folder, and its record is in the runs folder. Both sign-off
+configurations ended SIGNOFF PASS in both modes at SS, TT and FF, the ECO's
+with its [frozen] table and goals, and ``signoff run --release`` passed for
+both. Release 1.0's recorded figures came out unchanged. The project's own
+checks passed on both final databases, and the hand-off views and their
+model comparison come from release 1.1's.
+
+Release 1.1 leaves out what release 1.0 leaves out (section Release 1.0).
+The ``coef_stall`` test takes a receive reset as seen in the last cycle
+with ``valid`` at 1, as it does for ABORT, and lands it there by a latency
+measured in a reference trial. It was not run with the synchronizer jitter
+model or on a netlist. The mean ``hclk``
+arrival at the AHB port registers moved by 1.9 ps at SS, within every
+limit, and its cause was not traced.
+

@@ -13,3 +13,17 @@ monsoon_lbc,setup_slack_ns,0.048404
 monsoon_lbc,synth_cells,61342
 monsoon_lbc,timed_endpoints,39250
 monsoon_lbc,wire_length_um,356362
+monsoon_lbc_eco,bench_calibration_cycles,35672
+monsoon_lbc_eco,cell_area_um2,8978.98
+monsoon_lbc_eco,core_area_um2,27278.8
+monsoon_lbc_eco,die_area_um2,28755
+monsoon_lbc_eco,excepted_endpoints,5015
+monsoon_lbc_eco,exceptions,21
+monsoon_lbc_eco,hold_slack_ns,0.006581
+monsoon_lbc_eco,max_delays_ns,1
+monsoon_lbc_eco,period_ns,1
+monsoon_lbc_eco,power_mw,115.98
+monsoon_lbc_eco,setup_slack_ns,0.048413
+monsoon_lbc_eco,synth_cells,61534
+monsoon_lbc_eco,timed_endpoints,39258
+monsoon_lbc_eco,wire_length_um,357339

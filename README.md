@@ -9,42 +9,50 @@ that it sends to the precompensator and the receive corrector. It has 19
 SRAMs, four clocks (core_clk, the forwarded tx_fclk, rx_fclk and hclk) and
 two modes (func and scan shift).
 
-![Floorplan of the final database, run r13](doc/images/monsoon_lbc.png)
+![Floorplan of release 1.1's final database, run r16](doc/images/monsoon_lbc.png)
 
-The picture shows run r13's final database with routing off: the SRAMs
-outlined and named, the standard cells shaded by unit, and the core_clk
-trunk and quadrant taps in red. The routed view is
+The picture shows run r16's final database of release 1.1 with routing off:
+the SRAMs outlined and named, the standard cells shaded by unit, and the
+core_clk trunk and quadrant taps in red. The routed view is
 `doc/images/monsoon_lbc_routed.png`.
 
 ## Status
 
-Release 1.0 is commit d857414. Run r13 is `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of that commit, into an
-empty build folder: it built every stage to the GDS and the hand-off views,
-passed every one of the project's own checks and the hand-off, and the
-sign-off command ended
+Release 1.1 is commit 2fcdcae. It adds the STATUS.COEF_STALL field
+(interface specification, section Outcome codes) as a functional ECO on
+release 1.0's final database, and it changes the scan chains (integration
+notes, section Scan test). Release 1.0 is commit d857414, and `make` still
+rebuilds it exactly.
 
-    SIGNOFF PASS monsoon_lbc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+Run r16 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone
+of commit 4cba2b4, into an empty build folder, with the locked limits beside
+the clone. Its first invocation built release 1.0 and the ECO to their GDS
+and stopped on a syntax error of the signoff recipe before any check. After
+the fix (2fcdcae) it ran again, rebuilt nothing and judged both final
+databases. Both configurations ended
 
-The clone had no `../shared/lock`, so that run's lock check had nothing to
-compare. In the same clone, with the lock beside it, `signoff run --only
-lock` passed, and `signoff run --release`, which also compares every recorded figure
-with `runs/signoff.csv`, ended `SIGNOFF PASS monsoon_lbc: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`.
+    SIGNOFF PASS monsoon_lbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS monsoon_lbc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The commits after d857414 change only `runs/` and the documents.
-`signoff/pending` is empty. What release 1.0 includes and leaves out is
-stated in the specification, section Release 1.0, and the integration notes
-list what the hand-off views leave out.
+The ECO's configuration includes the same locked limits, a [frozen] table
+against release 1.0's final database and its own goals on cells added,
+moved and removed and nets rerouted. Every one of the project's own checks
+passed on both final databases, and the hand-off views were written from
+the ECO's. `signoff run --release` in the same clone, which also compares
+every recorded figure with `runs/signoff.csv`, passed for both (see the run
+record). The lock check compared `signoff/monsoon_lbc.limits.toml` with the
+locked limits and passed. `signoff/pending` is empty.
 
-The RTL is frozen at commit c9fecce. A later change to the RTL needs a reason
-from a report, a review or a failing test, named in its commit.
+What each release includes and leaves out is stated in the specification,
+sections Release 1.0 and Release 1.1, and the integration notes list what
+the hand-off views leave out.
 
 ## Targets
 
-Every figure comes from run r13 (recorded in `runs/signoff.csv`). The SRAM
-views are typical-only, so every timing figure that includes an SRAM is an
-estimate.
+Every figure comes from run r16 on release 1.1's final database (recorded
+in `runs/signoff.csv`). Release 1.0's figures are in `runs/`, run r13, and
+r16 rebuilt them unchanged. The SRAM views are typical-only, so every timing
+figure that includes an SRAM is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -53,7 +61,7 @@ estimate.
 | setup in shift at SS | 0 ps | +4.72 ns | sign-off |
 | hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | sign-off |
 | core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | `make measure` |
-| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.3 ps) | `make measure` |
+| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | `make measure` |
 | tx_fclk insertion through the divider | 420 ps | 400.8 ps | `make measure` |
 | the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | `make measure` |
 | capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | `make measure` |
@@ -61,23 +69,26 @@ estimate.
 | utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | `make measure` |
 | outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | floorplan check, sign-off |
 | static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | sign-off |
-| DRC | no class beyond a stock block's | 0 markers in the 59 of 294 windows judged | sign-off |
-| routing and LVS | clean | 0 of 65,525 signal nets open, 0 shorts | sign-off |
-| scan chains | 8, balanced | 1,106 to 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
-| hand-off models against the netlist | within 40 ps (the project's bound) | 42 of 42 rows, worst 33.8 ps | `make handoff` |
+| DRC | no class beyond a stock block's | 0 markers in the windows judged | sign-off |
+| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | sign-off |
+| scan chains | 8, balanced, none over 1,107 | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
+| ECO: cells added, removed, resized, moved | 122, 0, 0, 0 (the ECO's goals) | 113, 0, 0, 0 | sign-off, frozen |
+| ECO: nets rerouted | 237 (the ECO's goal) | 200 | sign-off, frozen |
+| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | `make handoff-models` |
 | four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload |
 | coverage | 90% of lines and branches | 99.0%, 98.6% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | sign-off |
 | power on the workload | none | 116.0 mW at TT (estimate) | sign-off |
 
-Runs and their records are in `runs/`; run r13's is
-`runs/r13_release_signoff.rst`.
+Runs and their records are in `runs/`; run r16's is
+`runs/r16_release_signoff.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
+| `rtl/` | SystemVerilog of release 1.0, one module per file; `rtl/files.f` lists them |
+| `eco/` | release 1.1's RTL and testbench patches, its new next-state logic and the net it reads |
 | `tb/` | top-level testbench, SRAM simulation models and the synchronizer jitter model |
 | `model/` | bit-exact reference model of correlation and solve, with its tests |
 | `constraints/` | SDC for the func and shift modes |
@@ -85,7 +96,7 @@ Runs and their records are in `runs/`; run r13's is
 | `scripts/` | helper scripts of the flow and the project's own checks |
 | `mk/` | make rules of the own checks and the hand-off |
 | `tests/` | scan shift and four-state reset simulations, and bad inputs for the own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits and open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -104,7 +115,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, `signoff run signoff/monsoon_lbc.toml --only
-lock,design,bench,coverage,mutants`, the flow through detailed placement with
+lock,design,bench,coverage,mutants`, `signoff run
+signoff/monsoon_lbc_eco.toml --only lock,design,bench` on the patched copy
+of release 1.1, the tap search's check on a bad input, the flow through detailed placement with
 the scan chains stitched, the floorplan and scan target check, the proof of
 the shift mode's cuts to scan flops' D pins, the four-state reset simulation
 on the RTL and the synthesized netlist, the reset-order test with
@@ -113,19 +126,25 @@ synchronizer jitter (each of these with its check on a bad input), and
 
     make signoff
 
-builds every stage under `build/monsoon_lbc/` (or the folder that `OUT`
+builds release 1.0 under `build/monsoon_lbc/` (or the folder that `OUT`
 names) up to the GDS: synthesis, floorplan and power grid, placement and scan
 stitching, clock tree, routing, the ECO on the routed database and the final
-views. It then runs on the final database the floorplan and scan target
-check, the shift proof, `make measure` (the targets that the sign-off
-command does not measure), `make scan-shift` (a shift through every chain,
-with the order inside each chain), the reset simulation on the RTL, the
-synthesized and the final netlist, `make handoff` and the whole `signoff
-run`. It fails if any of them fails, and `SIGNOFF_FLAGS=--record` records
-the run in `runs/signoff.csv`. Each stage reruns only when the content of
-its inputs changes, and the flow is pinned at 8 threads (`THREADS`).
+views. It then builds release 1.1 under `build/monsoon_lbc_eco/`: the patches
+in `eco/` applied to a copy of `rtl/` and `tb/`, that copy synthesized with
+the released script as the equivalence reference, and the ECO stage
+(`flow/monsoon_lbc/eco_coef_stall.tcl`) on release 1.0's final database,
+followed by the released finish stage and the GDS. On both final databases
+it runs the floorplan and scan target check, the shift proof, `make measure`
+(the targets that the sign-off command does not measure), `make scan-shift`
+(a shift through every chain, with the order inside each chain) and the
+reset simulation on the RTL, the synthesized and the final netlist. It
+writes the hand-off views from release 1.1's database with `make handoff
+handoff-models`, and runs `signoff run` on both configurations side by side.
+It fails if any of them fails, and `SIGNOFF_FLAGS=--record` records both
+runs in `runs/signoff.csv`. Each stage reruns only when the content of its
+inputs changes, and the flow is pinned at 8 threads (`THREADS`).
 
-`make handoff` writes into `build/monsoon_lbc/handoff/` the GDS, the LEF, a
+`make handoff` writes into `build/monsoon_lbc/handoff/` (or `HANDOFF_OUT`) the GDS, the LEF, a
 Liberty model for each mode (func, shift) at SS, TT and FF, the netlist, the
 SPEF, each mode's SDC with the port budgets resolved, and the hand-off report
 of lane spreads and insertion delays. It reads each view back, compares the
@@ -135,4 +154,4 @@ differs. The integration notes describe the views and what they leave out.
 The checks on bad inputs are `make check-floorplan-bad`, `prove-shift-bad`,
 `measure-bad`, `scan-shift-bad`, `scan-order-bad`, `reset-xcheck-bad`,
 `crossing-test-bad`, `handoff-bad`, `handoff-bad-sdc`, `handoff-bad-lef`,
-`handoff-bad-report` and `handoff-models-bad`.
+`handoff-bad-report`, `handoff-models-bad` and `eco-taps-bad`.

@@ -2,8 +2,9 @@ r15: first pass of the coefficient stall ECO
 ============================================
 
 Run r15 rebuilt release 1.0 with ``make final THREADS=8`` in a fresh build
-folder and ran the ECO of commit 07811e8 on its final database
-(``make eco-final``, 8 threads), then ``signoff run
+folder and ran the ECO on its final database (``make eco-final``, 8
+threads) from the working tree that became commit 07811e8, which added only
+a limit of 2 hold buffers a pin to it, then ``signoff run
 signoff/monsoon_lbc_eco.toml`` on the result and the project's own checks on
 its final database.
 

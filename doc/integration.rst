@@ -264,6 +264,13 @@ fixes that reference to one register's clock pin.
 Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
 among them, is an estimate, because the kit's SRAM views are typical-only.
 
+In release 1.1 ``hclk`` arrives 1.9 ps later on average at its port
+registers than in release 1.0. Its tree kept every cell and wire. Nets
+that the ECO rerouted now run beside the wire from the ``hclk`` port
+buffer to the test clock mux, and their coupling raises that wire's
+capacitance by 0.57 fF (run r17's record, section Why hclk moved). The
+hand-off views include the shift.
+
 Resets
 ------
 

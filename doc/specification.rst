@@ -1338,20 +1338,26 @@ are new sinks of the clock tree.
 Release
 ~~~~~~~
 
-Release 1.1 is commit 2fcdcae. Run r16 built release 1.0 and the ECO with
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone into an
-empty build folder, and its record is in the runs folder. Both sign-off
-configurations ended SIGNOFF PASS in both modes at SS, TT and FF, the ECO's
-with its [frozen] table and goals, and ``signoff run --release`` passed for
-both. Release 1.0's recorded figures came out unchanged. The project's own
-checks passed on both final databases, and the hand-off views and their
-model comparison come from release 1.1's.
+Release 1.1 is commit 1694078. Run r17 built release 1.0 and the ECO with
+one uninterrupted ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a
+clean clone into an empty build folder, and its record is in the runs
+folder. Both sign-off configurations ended SIGNOFF PASS in both modes at
+SS, TT and FF, the ECO's with its [frozen] table and goals, and ``signoff
+run --release`` passed for both. Release 1.0's recorded figures came out
+unchanged. The project's own checks passed on both final databases, and
+the hand-off views and their model comparison come from release 1.1's.
+Commit 2fcdcae has the same code, and its run r16 gave the same final
+databases.
 
 Release 1.1 leaves out what release 1.0 leaves out (section Release 1.0).
 The ``coef_stall`` test takes a receive reset as seen in the last cycle
 with ``valid`` at 1, as it does for ABORT, and lands it there by a latency
 measured in a reference trial. It was not run with the synchronizer jitter
-model or on a netlist. The mean ``hclk``
-arrival at the AHB port registers moved by 1.9 ps at SS, within every
-limit, and its cause was not traced.
+model or on a netlist.
+
+The mean ``hclk`` arrival at the AHB port registers moved by 1.9 ps at SS,
+within every limit, although no ``hclk`` tree cell or wire changed. In r17
+the cause was traced to coupling capacitance: nets that the ECO rerouted
+now run beside the wire from the ``hclk`` port buffer to the test clock
+mux, and their coupling raises that wire's capacitance by 0.57 fF.
 

@@ -114,7 +114,9 @@ Recovery and removal are unchanged in both modes. Every worst path has the
 same start and end as in release 1.0. The mean ``hclk`` arrival at its port
 registers moved by 1.9 ps, although no ``hclk`` tree cell changed. Detailed
 routing rerouted 20 nets beyond those that the stage stripped, and an
-``hclk`` tree net among them is the likely cause. That was not traced.
+``hclk`` tree net among them is the likely cause. That was not traced in
+r16; run r17's record traces it to coupling from rerouted ECO nets, with
+every ``hclk`` tree wire unchanged.
 
 Scan and clock before and after
 -------------------------------

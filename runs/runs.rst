@@ -180,3 +180,15 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 0 deck markers, no open net
      - 8,967 and 8,979
      - 54.2%
+   * - r17
+     - 1694078, clean checkout, one uninterrupted make signoff (release 1.0
+       and the ECO)
+     - GDS of both, hand-off from the ECO, whole sign-off of both, SIGNOFF
+       PASS twice; final databases equal to r16's
+     - +48.4 (sign-off, both)
+     - 0
+     - +6.6 ps at FF in func, +9.3 ps at FF in shift (both)
+     - 0
+     - 0 router, 0 deck markers, no open net
+     - 8,967 and 8,979
+     - 54.2%

@@ -18,18 +18,17 @@ core_clk trunk and quadrant taps in red. The routed view is
 
 ## Status
 
-Release 1.1 is commit 2fcdcae. It adds the STATUS.COEF_STALL field
+Release 1.1 is commit 1694078. It adds the STATUS.COEF_STALL field
 (interface specification, section Outcome codes) as a functional ECO on
 release 1.0's final database, and it changes the scan chains (integration
 notes, section Scan test). Release 1.0 is commit d857414, and `make` still
 rebuilds it exactly.
 
-Run r16 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone
-of commit 4cba2b4, into an empty build folder, with the locked limits beside
-the clone. Its first invocation built release 1.0 and the ECO to their GDS
-and stopped on a syntax error of the signoff recipe before any check. After
-the fix (2fcdcae) it ran again, rebuilt nothing and judged both final
-databases. Both configurations ended
+Run r17 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record THREADS=8`
+on a clean clone of commit 1694078, into an empty build folder, with the
+locked limits beside the clone. Its flow stages built release 1.0 and the
+ECO to their GDS in 52 minutes; it then judged both final databases and
+exited 0 after 1 hour 28 minutes in all. Both configurations ended
 
     SIGNOFF PASS monsoon_lbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS monsoon_lbc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
@@ -49,10 +48,12 @@ the hand-off views leave out.
 
 ## Targets
 
-Every figure comes from run r16 on release 1.1's final database (recorded
-in `runs/signoff.csv`). Release 1.0's figures are in `runs/`, run r13, and
-r16 rebuilt them unchanged. The SRAM views are typical-only, so every timing
-figure that includes an SRAM is an estimate.
+Every figure comes from run r17 on release 1.1's final database (recorded
+in `runs/signoff.csv`). Run r16 of commit 2fcdcae, which has the same code,
+gave the same figures and the same final databases. Release 1.0's figures
+are in `runs/`, run r13, and r16 and r17 rebuilt them unchanged. The SRAM
+views are typical-only, so every timing figure that includes an SRAM is an
+estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,8 +81,8 @@ figure that includes an SRAM is an estimate.
 | mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | sign-off |
 | power on the workload | none | 116.0 mW at TT (estimate) | sign-off |
 
-Runs and their records are in `runs/`; run r16's is
-`runs/r16_release_signoff.rst`.
+Runs and their records are in `runs/`; run r17's is
+`runs/r17_release_signoff.rst`.
 
 ## Layout of the repository
 
@@ -93,7 +94,7 @@ Runs and their records are in `runs/`; run r16's is
 | `model/` | bit-exact reference model of correlation and solve, with its tests |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Tcl flow library and the block's stage scripts |
-| `scripts/` | helper scripts of the flow and the project's own checks |
+| `scripts/` | helper scripts of the flow, the project's own checks and two diagnostics that run records use |
 | `mk/` | make rules of the own checks and the hand-off |
 | `tests/` | scan shift and four-state reset simulations, and bad inputs for the own checks |
 | `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits and open items |

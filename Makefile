@@ -60,8 +60,8 @@ clean-flow:
 # continuous integration: function, model, placement, early sign-off, targets
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-.PHONY: ci model-test signoff-function signoff-function-eco signoff-early
-ci: model-test signoff-function signoff-function-eco place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad
+.PHONY: ci model-test signoff-function signoff-function-eco signoff-function-1100 signoff-early
+ci: model-test signoff-function signoff-function-eco signoff-function-1100 place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad
 
 model-test:
 	python3 -m pytest -q model
@@ -72,6 +72,11 @@ signoff-function:
 # release 1.1's RTL and testbench, from the patched copy
 signoff-function-eco: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/function_eco
+
+# the 1,100 MHz grade's bench list, on the same copy at the grade's clocks
+GRADE_CONFIG := signoff/$(BLOCK)_1100.toml
+signoff-function-1100: eco-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/function_1100
 
 signoff-early: $(OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/3_place.odb

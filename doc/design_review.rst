@@ -4,7 +4,12 @@ Monsoon-LBC design review
 The plan was reviewed for ordinary operation (O), limits, errors and mode
 changes (L) and budgets (B), and a second review of the revised plan gave the
 findings R1 to R6. The plan of release 1.1, the coefficient stall status as
-an ECO, was reviewed in the same way and gave E1 to E4. Every finding below has been fixed in the specification.
+an ECO, was reviewed in the same way and gave E1 to E4. The plan of release
+1.2, the 1,100 MHz speed grade, gave G1 to G3: its port, crossing, clock,
+hold, scan, SLVT and throughput budgets were recomputed at 909 and 1,818 ps
+and hold, and G3 came from the sign-off command's power rules. Every finding
+below has been fixed in the specification. The grade is not yet built, so
+G1 and G2 name the runs that will cover them.
 Bench runs are named by their ``test=`` plusarg, model tests by their names in
 ``model/test_lbc_model.py``.
 
@@ -233,3 +238,37 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        max(COEF_TIMEOUT, 1) cycles, ending in the timeout cycle.
      - bench run test=coef_stall (COEF_TIMEOUT 0 with one channel stalled),
        run r14
+   * - G1
+     - Release 1.1 fills 54.2% of the 27,279 um2 core, so the 54.5% bound
+       leaves about 72 um2. A synthesis for 909 ps, upsizing and the extra
+       hold cells that SLVT brings would add 2 to 5% of the standard-cell
+       area (184 to 459 um2, 55.0 to 56.0%).
+     - high
+     - Setup closes by Vt swaps, which keep footprints, from release 1.1's
+       synthesis settings. A cell is upsized only where area is recovered
+       elsewhere, hold cells count against the same 72 um2, and neither the
+       outline nor the utilization band is relaxed. A miss is listed.
+     - the floorplan and scan check and ``make measure`` on the grade's
+       placed and final databases, and the [frozen] outline check of the
+       grade's sign-off (not yet run)
+   * - G2
+     - 2.75% x 1.10 = 3.03% on VSS if the standard cells caused the whole
+       drop at the worst point, before SLVT leakage, and a workload at
+       1,000 ps would report the old current on the new grid.
+     - medium
+     - The grid is planned for the grade's current in its first floorplan,
+       SLVT is kept to the cones that fail setup, and power and IR come from
+       the workload at the grade's periods.
+     - the power and IR checks of the grade's sign-off on the workload at
+       909, 1,818 and 4,000 ps (not yet run)
+   * - G3
+     - ``+period_ns`` set core_clk and derived rx_fclk and hclk as 2x and 4x,
+       so a workload at 909 ps ran hclk at 3,636 ps. The power check runs no
+       clock faster than its SDC period, so the grade's power and IR checks
+       could not pass.
+     - high
+     - ``+rx_period_ns`` and ``+hclk_period_ns`` set those clocks, with
+       defaults that keep every release 1.x run as it was, and the bench's
+       timing assumptions hold for any ratio in the specification's range.
+     - release 1.1's twelve runs at 909, 1,818 and 4,000 ps in the grade's
+       configuration, both release 1.x bench lists unchanged, run r18

@@ -613,3 +613,47 @@ other low half is written in between. The staging register is cleared by
 
 The inverse Gram window is read and written as 32-bit words. The correlation
 result, tap and capture windows are read-only.
+
+1,100 MHz speed grade
+---------------------
+
+Release 1.2 is a speed grade of the same block for a core clock of 1.1 GHz.
+Its ports, pins, pin order, registers and behaviour are release 1.1's, and
+this section gives only what differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.x
+     - 1,100 MHz grade
+   * - ``core_clk``
+     - 1.0 GHz (1,000 ps)
+     - 1.1 GHz (909 ps)
+   * - ``tx_fclk``, ``core_clk`` divided by 2
+     - 500 MHz
+     - 550 MHz (1,818 ps)
+   * - ``rx_fclk``, asynchronous
+     - 500 MHz
+     - 550 MHz (1,818 ps)
+   * - ``hclk``, asynchronous
+     - 250 MHz
+     - 250 MHz (4,000 ps)
+
+The port timing at the pins is unchanged in absolute time:
+
+* Capture port: data and valid change no sooner than 250 ps and are settled
+  by 1,000 ps after the launching ``rx_fclk`` edge.
+* Pattern port: data is stable at least 700 ps before and 300 ps after the
+  falling edge of ``tx_fclk``. The falling edge comes 909 ps after the
+  rising edge, so data and valid change within a window from 609 ps before
+  to 209 ps after the rising edge at the pins.
+* Coefficient port: 450 ps input delay and 500 ps output delay on
+  ``core_clk``.
+* AHB-Lite: 1.8 ns input and output delay on ``hclk``.
+
+SETTLE, CAPTURE_TIMEOUT and COEF_TIMEOUT count core cycles, so the same
+value is 9% shorter in time. The minimum reset lengths stay 64 ns, which is
+more than 70 ``core_clk`` cycles, 35 ``rx_fclk`` cycles and 16 ``hclk``
+cycles at the grade's clocks. AHB wait states remain at least 6 ``hclk``
+cycles.

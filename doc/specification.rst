@@ -1072,6 +1072,54 @@ up to 1,040). The workload bench run reports the figure on its
 Verification
 ------------
 
+Clock periods
+~~~~~~~~~~~~~
+
+The testbench takes the period of each input clock as a run option:
+``+period_ns`` for core_clk, ``+rx_period_ns`` for rx_fclk and
+``+hclk_period_ns`` for hclk. Without the last two, rx_fclk runs at twice and
+hclk at four times the core_clk period, as in every run of releases 1.0 and
+1.1. Release 1.2's runs use 0.909, 1.818 and 4.0 ns. Each high phase is
+rounded to a whole picosecond and the low phase takes the rest, so that a
+period such as 909 ps keeps its length. The testmode run ignores the rx_fclk
+and hclk options, because every domain then runs on core_clk.
+
+Port timing in the testbench is set in absolute time, as at the pins.
+Capture data changes 250 to 1,000 ps after the rx_fclk edge, ``hresetn`` is
+held for the whole number of hclk cycles that covers 64 ns, and AHB inputs
+change 1/16 of an hclk period after the edge.
+
+Timed experiments (the capture window search, the latency test, the aborts
+planned against a reference calibration and the coefficient stall landings)
+start on a grid that repeats every 256 rx_fclk beats at one phase to core_clk
+and rx_fclk. When hclk is not a whole number of core_clk cycles, the
+testbench lengthens one low phase of hclk by less than a period to put an
+edge on the grid. No hclk cycle is shorter than the hclk period.
+
+The testbench supports the periods below. Outside them a run may fail for a
+reason of the testbench, and the grid stops the run with a message when
+rx_fclk is not a whole number of core_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Reason
+   * - core_clk at least 0.7 ns
+     - the pattern port's 700 ps setup is checked at the pins, where data
+       changes on the rising edge of tx_fclk
+   * - rx_fclk longer than 1.0 ns
+     - capture data is settled 1,000 ps after the launching edge
+   * - rx_fclk a whole, even number of core_clk periods (two in every
+       release)
+     - the grid must return to one phase of core_clk every 256 beats, and
+       the core resets of the capture sweep end at one phase of tx_fclk
+   * - hclk from the rx_fclk period to 7 core_clk periods
+     - a grid edge must be reachable within one hclk period, and the stall
+       landings plan their hclk edge 8 core cycles ahead
+   * - no clock slower than in release 1.0 (1.0, 2.0 and 4.0 ns)
+     - the testbench's time-outs are set in ns for those periods
+
 Crossing delays
 ~~~~~~~~~~~~~~~
 
@@ -1361,3 +1409,286 @@ the cause was traced to coupling capacitance: nets that the ECO rerouted
 now run beside the wire from the ``hclk`` port buffer to the test clock
 mux, and their coupling raises that wire's capacitance by 0.57 fF.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1,100 MHz speed grade: a second implementation of
+release 1.1's function for a DSP that runs its core at 1.1 GHz, and a
+drop-in for release 1.1 with the same outline, pins and pin order. Its
+sign-off configuration and level name is ``monsoon_lbc_1100``. The grade is
+specified and constrained here, and its testbench runs at its clocks. No
+flow stage of it has been run, so it has no layout figure yet. Releases 1.0
+and 1.1 stay as released, and ``make`` still rebuilds both exactly.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.x
+     - Release 1.2
+     - Note
+   * - core_clk
+     - 1,000 ps
+     - 909 ps (1.1 GHz)
+     - the reason for the grade
+   * - tx_fclk
+     - 2,000 ps
+     - 1,818 ps (550 MHz)
+     - still core_clk divided by 2
+   * - rx_fclk
+     - 2,000 ps
+     - 1,818 ps (550 MHz)
+     - the receive front end runs at the transmit sample rate in loopback,
+       and stays asynchronous
+   * - hclk
+     - 4,000 ps
+     - 4,000 ps
+     - the fabric does not change
+
+Scan shift stays at 100 MHz. The uncertainties (30, 60, 60 and 120 ps for
+setup, 10 ps for hold), the core_clk insertion of 350 ps and skew of 80 ps,
+the tx_fclk insertion of 420 ps and the lane spreads (40 ps in a pattern
+lane, 20 ps in a capture lane and 60 ps over all) stay in picoseconds. The
+crossing bounds and the bounds on the two asynchronous resets shrink to
+909 ps, one core period.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets outside the block stay in absolute time, because they are the
+neighbours' figures and their paths do not get shorter with the core clock.
+What they leave inside the block shrinks with the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Left inside, release 1.x
+     - Left inside, release 1.2
+   * - capture inputs, rx_fclk at its pin
+     - data changes no sooner than 0.25 ns and is settled by 1.0 ns after
+       the launching edge
+     - 2.0 - 1.0 - 0.06 = 0.94 ns for setup
+     - 1.818 - 1.0 - 0.06 = 0.758 ns for setup
+   * - pattern outputs, ``tx_fclk`` at its pin
+     - 0.7 ns setup and 0.3 ns hold to the falling edge
+     - data may change from 0.7 ns before to 0.3 ns after the rising edge
+     - data may change from 0.609 ns before to 0.209 ns after the rising
+       edge
+   * - coefficient inputs, mean core_clk arrival
+     - 0.45 ns
+     - 1.0 - 0.45 - 0.03 = 0.52 ns
+     - 0.909 - 0.45 - 0.03 = 0.429 ns
+   * - coefficient outputs, mean core_clk arrival
+     - 0.5 ns
+     - 1.0 - 0.5 - 0.03 = 0.47 ns
+     - 0.909 - 0.5 - 0.03 = 0.379 ns
+   * - AHB inputs and outputs, mean hclk arrival
+     - 1.8 ns
+     - 4.0 - 1.8 - 0.12 = 2.08 ns
+     - unchanged
+   * - scan and test ports in func, mean core_clk arrival
+     - 40% of the period, 0.4 ns and 0.3636 ns
+     - 1.0 - 0.4 - 0.03 = 0.57 ns
+     - 0.909 - 0.3636 - 0.03 = 0.515 ns
+
+The falling edge of ``tx_fclk`` now comes 909 ps after the launching edge,
+so data must be at the pins no later than 209 ps after the rising edge
+there, 91 ps sooner than in release 1.x. The pattern window is 818 ps wide
+instead of 1,000 ps, so the 40 ps spread of each lane's 33 pins stays the
+binding target. The capture side has 182 ps less for setup, and its hold
+budget does not change.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's die of 138.672 x 207.36 um (28,755 um2,
+within the 28,900 um2 goal) and its core of 134.352 x 203.04 um, its pin
+shapes and positions and the pin order on every edge. Its sign-off
+configuration has a [frozen] table that keeps ports, pins, pin order and
+outline against release 1.1's final database. Placement and the clock tree
+are not frozen, because the grade is placed, clocked and routed anew.
+
+Area
+~~~~
+
+Utilization stays in the floorplan check's band of 54.0 to 54.5% of the same
+27,279 um2 core. Release 1.1's final database holds 9,172 um2 of cells and
+taps and 5,623 um2 of macros, 54.2% (``make measure`` in run r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - upper bound, 54.5% of 27,279
+     - 14,867
+   * - release 1.1, cells, taps and macros
+     - 14,795
+   * - left for the grade
+     - 72, or 0.8% of the cell and tap area
+   * - lower bound, 54.0% of 27,279
+     - 14,731, 64 below release 1.1
+
+The 72 um2 must hold everything that the grade adds: what a synthesis for
+909 ps adds, upsizing and the extra hold cells. Release 1.1 carries 3,644
+hold buffers (BUFx2, 0.073 um2 each, 266 um2 in all), so a tenth more of
+them would take 27 um2, over a third of the margin. An area recovery that
+overshoots is bounded too, by the 64 um2 to the lower bound. Neither the
+outline nor the band is relaxed if the grade does not fit. The miss is then
+listed with its figure and cause.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Release 1.1's worst setup slack at SS is +48.4 ps at 1,000 ps, so the same
+paths would have about -43 ps at 909 ps, 5% of the period. The expected
+critical paths are the 32 accumulate loops, the SRAM read paths (218 ps from
+clock to output with the 10% derate of the typical-only views, which no Vt
+choice can speed up) and the core_clk paths from the northeast pin to the
+read sides of the capture regfiles on the west edge.
+
+ASAP7's LVT and SLVT cells have the same footprints, so a Vt swap does not
+move utilization, while upsizing and synthesis for a tighter target do.
+Setup is therefore closed in this order:
+
+1. Synthesis starts from release 1.1's settings with the target at 909 ps.
+   It is tightened only where a report shows that the netlist's structure
+   limits a path.
+2. SLVT on the cones that fail setup, up to the 35% cap over all standard
+   cells (release 1.x uses 2.3%, 1,454 of 64,448 cells). The share is
+   reported per unit.
+3. Upsizing, only where the same area is recovered by downsizing off the
+   critical cones.
+
+A path that Vt, sizing and placement cannot close is changed by a patch of
+the grade's own, applied to its copy of release 1.1's RTL, with the report
+that called for it.
+
+Hold at FF (+6.6 ps in release 1.x) will lose margin where SLVT cells and
+shorter clock paths meet. It is repaired at the cause, first by clock
+arrival and then by delay cells counted in the area above.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 reads 2.68% on VDD and 2.75% on VSS against 3%. The standard
+cells draw about 10% more at 1.1 GHz and SLVT cells leak more, while the 19
+SRAMs stay at 2 mW each. If the cells caused the whole drop at the worst
+point, VSS would reach 2.75 x 1.10 = 3.03%.
+
+Release 1.1's drop map (sign-off of run r17, pin voltages on both rails)
+shows where the drop comes from. The worst points on both rails are the
+supply pins of the tap SRAM ``g_tap[0]`` at the south-east corner, where the
+SRAMs' current climbs the M5 straps to the M7 and M8 straps. The capture
+regfiles in the two west columns come next, at 1.3 to 1.5%. Away from the
+SRAMs the drop is small: 99% of the standard-cell supply pins see at most
+0.28% on VDD and 0.27% on VSS. The cells' share of the worst point is not
+separated in the report, so the 3.03% is kept as the bound to plan for.
+
+The grade's grid is therefore planned in its first floorplan for the higher
+current:
+
+* the VDD M7 straps over the tap SRAMs, which release 1.0's ECO stage added,
+  are built with the grid,
+* the M5 and M6 straps over the two tap SRAMs run at half the 5.4 um
+  pitch, within the routing tracks that the straps leave, and the capture
+  regfiles get the same where the grade's first drop map puts them next,
+  and
+* SLVT is kept to the cones that fail setup.
+
+Power and IR come from the workload run at the grade's periods (core_clk
+909 ps, rx_fclk 1,818 ps, hclk 4,000 ps). The 3% limit is unchanged.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/monsoon_lbc_1100_func.sdc`` is arranged by clock and interface
+as release 1.x's and differs from it only in the figures that follow from
+the periods: core_clk at 909 ps, rx_fclk at 1,818 ps, the scan and test
+ports at 363.6 ps (40% of 909), and the crossing and reset bounds at 909 ps.
+The port budgets, uncertainties and derates are release 1.x's. Scan shift
+uses release 1.x's ``constraints/monsoon_lbc_shift.sdc`` as it is, because
+the shift clock stays at 10 ns and none of that file's figures follows the
+functional periods.
+
+Every exception of release 1.x is carried over, and its reason was checked
+at the new periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason at 909 and 1,818 ps
+   * - case analysis on ``test_mode`` and ``scan_en``, and the core_clk
+       inputs of the three test clock muxes cut
+     - mode settings, which do not depend on the period
+   * - ``core_rst_n`` and ``rx_rst_n`` bounded to 909 ps, no hold check
+     - each is released through its own ``lbc_reset_sync``, and one core
+       period is still the bound to that synchronizer
+   * - the paths between core_clk or tx_fclk and rx_fclk or hclk bounded
+       to 909 ps, no hold check
+     - held data is stable from its toggle's change, and 909 ps is one
+       period of the fastest receiving clock, so the data is settled at the
+       receiving flops long before the four-stage toggle announces it. The
+       levels through two-stage chains carry no data.
+
+``constraints/monsoon_lbc_1100_func.sdc`` was read by OpenSTA on release
+1.1's final netlist and parasitics (run r18). It matched every object, gave
+the clock table above and left one output without a delay, the ``tx_fclk``
+port, which carries the forwarded clock. Release 1.x's constraints give the
+same warning on that netlist, and sign-off treats the port as a clock.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/monsoon_lbc_1100.toml`` includes the grade's locked limits and
+names both modes. Its design file, ``speed_grade/design.json``, takes the
+RTL and testbench from release 1.1's patched copy (``make eco-src``), gives
+the clocks at the grade's periods and lists release 1.1's twelve bench runs
+with ``+rx_period_ns=1.818 +hclk_period_ns=4.0``. The sign-off command adds
+``+period_ns=0.909`` to each run. The power workload is the workload run of
+that list. Coverage and mutants are judged as in release 1.0's
+configuration, and the [frozen] table is described above.
+
+Function at the grade's clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r18 ran the grade's twelve bench runs on release 1.1's RTL at 909,
+1,818 and 4,000 ps, and all twelve passed. The sign-off command read
+core_clk at 0.909 ns, rx_fclk at 1.818 ns and hclk at 4.0 ns, and at most
+4.001 ns in the runs whose timed experiments lengthen an hclk cycle (section
+Clock periods). The workload's calibration took 35,634 core cycles against
+the goal of 42,000, 38 fewer than at release 1.x's clocks. The plan
+expected about 38,000, because each hclk handshake takes about 4.4 core
+cycles instead of 4, but the phase handshakes run during the correlations
+(section Throughput budget). At the grade's clocks the capture windows
+started 87 beats after START instead of 221, because the receive beat
+counter, which ALIGN sets, stood at another count when START came. That is
+268 core cycles less waiting for CAPTURE_BEAT, and the rest of the
+calibration took about 230 cycles more. In time, the calibration takes
+32.4 us instead of 35.7 us.
+
+What stays as released
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The function. The netlist is synthesized from release 1.1's RTL, the copy
+  of ``rtl/`` with ``eco/`` applied, so STATUS.COEF_STALL is ordinary logic
+  in the grade. No other RTL change is planned.
+* The testbench and the bench list. ``tb/`` and ``eco/coef_stall_tb.patch``
+  are fixed before any of the grade's timing work, and the throughput goal
+  stays 42,000 core cycles.
+* Outline, pins and pin order, and the interfaces' budgets outside the
+  block.
+* Macro placement, the power grid apart from the straps above, the clock
+  tree structure and the scan architecture (8 chains of at most 1,107
+  flops with lockup latches), rebuilt by release 1.x's scripts and changed
+  only where a report of the grade shows the need.
+* Scan shift and its constraints.
+* The hand-off views and the own checks, which run on the grade's final
+  database as on release 1.x's.

@@ -192,3 +192,15 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router, 0 deck markers, no open net
      - 8,967 and 8,979
      - 54.2%
+   * - r18
+     - 576a65d, bench only (release 1.0's and 1.1's lists, and 1.1's at
+       909, 1,818 and 4,000 ps)
+     - bench only: 24 default runs with unchanged logs, 12 of 12 at the
+       grade's clocks, 35,634 cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

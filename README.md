@@ -42,6 +42,17 @@ every recorded figure with `runs/signoff.csv`, passed for both (see the run
 record). The lock check compared `signoff/monsoon_lbc.limits.toml` with the
 locked limits and passed. `signoff/pending` is empty.
 
+Release 1.2, the 1,100 MHz speed grade, is specified and constrained but
+not yet built (specification, section Release 1.2). It is a drop-in for
+release 1.1 with core_clk at 909 ps, tx_fclk and rx_fclk at 1,818 ps and
+hclk at 4,000 ps. Its sign-off configuration is
+`signoff/monsoon_lbc_1100.toml` and its functional constraints
+`constraints/monsoon_lbc_1100_func.sdc`. No flow stage of the grade has
+been run, so nothing in the table below is a figure of the grade. Its bench
+list runs in CI at the grade's clocks, and in run r18 all twelve runs
+passed and the calibration took 35,634 core cycles against the goal of
+42,000.
+
 What each release includes and leaves out is stated in the specification,
 sections Release 1.0 and Release 1.1, and the integration notes list what
 the hand-off views leave out.
@@ -82,7 +93,9 @@ estimate.
 | power on the workload | none | 116.0 mW at TT (estimate) | sign-off |
 
 Runs and their records are in `runs/`; run r17's is
-`runs/r17_release_signoff.rst`.
+`runs/r17_release_signoff.rst`, and run r18's, on the testbench's clock
+period options and the speed grade's clocks, is
+`runs/r18_testbench_clock_periods.rst`.
 
 ## Layout of the repository
 
@@ -97,7 +110,8 @@ Runs and their records are in `runs/`; run r17's is
 | `scripts/` | helper scripts of the flow, the project's own checks and two diagnostics that run records use |
 | `mk/` | make rules of the own checks and the hand-off |
 | `tests/` | scan shift and four-state reset simulations, and bad inputs for the own checks |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, locked limits and open items |
+| `signoff/` | sign-off configurations of release 1.0, the ECO and the speed grade, locked limits and open items |
+| `speed_grade/` | the 1,100 MHz grade's design file, with its clocks and bench list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -117,13 +131,24 @@ The test command, which CI runs, is
 
 It runs the model tests, `signoff run signoff/monsoon_lbc.toml --only
 lock,design,bench,coverage,mutants`, `signoff run
-signoff/monsoon_lbc_eco.toml --only lock,design,bench` on the patched copy
-of release 1.1, the tap search's check on a bad input, the flow through detailed placement with
-the scan chains stitched, the floorplan and scan target check, the proof of
+signoff/monsoon_lbc_eco.toml --only lock,design,bench` and `signoff run
+signoff/monsoon_lbc_1100.toml --only lock,design,bench` on the patched copy
+of release 1.1, the tap search's check on a bad input, the flow through
+detailed placement with the scan chains stitched, the floorplan and scan target check, the proof of
 the shift mode's cuts to scan flops' D pins, the four-state reset simulation
 on the RTL and the synthesized netlist, the reset-order test with
 synchronizer jitter (each of these with its check on a bad input), and
 `signoff run --early` on the placed database.
+
+The speed grade's bench list is release 1.1's twelve runs with
+`+rx_period_ns=1.818 +hclk_period_ns=4.0`, and the sign-off command adds
+`+period_ns=0.909`. It runs the same tests on the same RTL as the ECO's
+list, at other clocks. CI keeps both lists whole: the ECO's list is release
+1.1's sign-off at its own clocks, the grade's is the only run of the
+function at 1.1 GHz with hclk no longer a multiple of the core period, and
+the two together add about a minute. Without the two options the testbench
+runs rx_fclk at twice and hclk at four times the core period, as every
+release 1.x run does.
 
     make signoff
 

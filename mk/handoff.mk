@@ -10,7 +10,7 @@ HANDOFF_JOBS ?= 4
 HANDOFF_WORK = $(HANDOFF_OUT)/work
 HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS)
 HANDOFF_SCRIPTS := flow/$(BLOCK)/handoff.tcl flow/$(BLOCK)/handoff_liberty.tcl scripts/handoff_sdc.tcl \
-  scripts/handoff_pins.py scripts/measure_targets.tcl $(SETUP) flow/lib/load.tcl flow/lib/checks.tcl
+  scripts/handoff_pins.py scripts/measure_targets.tcl $(SETUP) $(wildcard $(FLOW_SETUP)) flow/lib/load.tcl flow/lib/checks.tcl
 SDC_func := constraints/$(BLOCK)_func.sdc
 SDC_shift := constraints/$(BLOCK)_shift.sdc
 HANDOFF_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

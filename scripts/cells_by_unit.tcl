@@ -70,7 +70,7 @@ if {![info exists ::env(UNIT_NETLIST)]} {
 }
 
 # count of a netlist
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 source flow/lib/load.tcl
 read_physical
 read_verilog $::env(UNIT_NETLIST)

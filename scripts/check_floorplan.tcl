@@ -7,7 +7,7 @@ foreach name {CHECK_DB CHECK_STAGE} {
 set db_path $::env(CHECK_DB)
 set stage $::env(CHECK_STAGE)
 
-if {[catch {source flow/monsoon_lbc/setup.tcl} message]} {
+if {[catch {source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]} message]} {
   puts "check_floorplan: cannot read the flow settings: $message"
   exit 1
 }

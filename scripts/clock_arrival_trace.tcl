@@ -10,7 +10,7 @@
 #
 # It is a diagnostic for run records, not a check.
 
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 source flow/lib/load.tcl
 
 set unset [lmap name {TRACE_DB TRACE_SPEF TRACE_CLOCK TRACE_OUT} {

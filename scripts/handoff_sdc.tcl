@@ -1,4 +1,4 @@
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 source flow/lib/load.tcl
 source flow/lib/checks.tcl
 

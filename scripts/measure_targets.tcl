@@ -49,7 +49,7 @@ proc measure {target limit needs body} {
 
 # settings and database
 if {[catch {
-  source flow/monsoon_lbc/setup.tcl
+  source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
   source flow/lib/load.tcl
 } message]} {
   dict set missing database "cannot read the flow settings: $message"
@@ -479,6 +479,19 @@ measure "slvt share" "$slvt_limit%" database {
     error "no standard cells"
   }
   set share [expr {100.0 * $slvt / $cells}]
+  # the share in each unit, for the report file (cells_by_unit.tcl names
+  # each cell's unit), which the limit does not judge
+  source scripts/cells_by_unit.tcl
+  set ::slvt_units [dict create]
+  dict for {inst unit} [cell_units [ord::get_db_block]] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [expr {[dict exists $::slvt_units $unit] ? [dict get $::slvt_units $unit] : {0 0}}] count fast
+    incr count
+    if {[string match $slvt_cells [[$inst getMaster] getName]]} {
+      incr fast
+    }
+    dict set ::slvt_units $unit [list $count $fast]
+  }
   list [format "%.1f%%, %d of %d standard cells, taps, fillers and decaps excluded" $share $slvt $cells] \
     [expr {$share <= $slvt_limit}]
 }
@@ -514,6 +527,15 @@ measure utilization "[join $utilization_window { to }]%" database {
 set handle [open $report_path w]
 puts $handle "targets of $db_path at SS with the SDC derates, parasitics from $spef_path"
 puts $handle [join $lines \n]
+if {[info exists slvt_units]} {
+  puts $handle ""
+  puts $handle "SLVT share by unit (cells named by unit as in scripts/cells_by_unit.tcl)"
+  puts $handle [format "%-20s %8s %8s %7s" unit cells SLVT share]
+  foreach unit [lsort [dict keys $slvt_units]] {
+    lassign [dict get $slvt_units $unit] count fast
+    puts $handle [format "%-20s %8d %8d %6.1f%%" $unit $count $fast [expr {100.0 * $fast / $count}]]
+  }
+}
 close $handle
 if {$failures} {
   puts "measure_targets: $failures of [llength $lines] targets missed, see $report_path"

@@ -4,7 +4,7 @@ foreach name {PROVE_DB} {
     exit 1
   }
 }
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 source flow/lib/load.tcl
 read_db $::env(PROVE_DB)
 read_timing slow

@@ -1,4 +1,4 @@
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 set work_dir $::env(HANDOFF_WORK)
 set pin_list $work_dir/abstract_pins.txt
 set shape_list $work_dir/abstract_shapes.txt
@@ -273,7 +273,7 @@ switch $::env(HANDOFF_STEP) {
           set source "write_timing_model, [lindex $match 1] mode, [string toupper [lindex $match 2]] corner alone, with the SPEF"
         }
         {_(func|shift)\.sdc$} {
-          set source "write_sdc of constraints/${design}_[lindex $match 1].sdc on the final database at SS with the SPEF"
+          set source "write_sdc of $sdc([lindex $match 1]) on the final database at SS with the SPEF"
         }
         {_report\.txt$} {
           set source "scripts/measure_targets.tcl on the final database at SS with the SPEF"

@@ -1,5 +1,5 @@
 yosys -import
-source flow/monsoon_lbc/setup.tcl
+source [expr {[info exists ::env(FLOW_SETUP)] ? $::env(FLOW_SETUP) : "flow/monsoon_lbc/setup.tcl"}]
 
 set netlist $::env(RESET_NETLIST)
 set target $::env(RESET_TARGET)

@@ -61,7 +61,7 @@ clean-flow:
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
 .PHONY: ci model-test signoff-function signoff-function-eco signoff-function-1100 signoff-early
-ci: model-test signoff-function signoff-function-eco signoff-function-1100 place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad
+ci: model-test signoff-function signoff-function-eco signoff-function-1100 place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad grade-check-floorplan grade-early
 
 model-test:
 	python3 -m pytest -q model
@@ -206,10 +206,12 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 include $(wildcard mk/*.mk)
 
 # whole sign-off
-# Release 1.0 and the ECO on it are rebuilt as needed. The project's own
-# checks run on both final databases, the hand-off views are written from
-# the ECO's, and the sign-off command judges both, side by side. Each step
-# runs even when an earlier one fails, and the target fails if any did.
+# Release 1.0, the ECO on it (release 1.1) and the speed grade (release 1.2)
+# are rebuilt as needed, the grade's flow beside release 1.0's and the ECO's.
+# The project's own checks run on the three final databases, the hand-off
+# views are written from release 1.1's and the grade's, and the sign-off
+# command judges all three, side by side. Each step runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 
 # own checks on final database folder $(1), with RTL list $(2), synthesized
@@ -225,16 +227,33 @@ define own_checks
 	$(MAKE) --no-print-directory reset-xcheck-final RESET_FINAL=$(1)/6_final.v RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1
 endef
 
-.PHONY: signoff
-signoff: final eco-final
+.PHONY: signoff signoff-flows signoff-release-flows
+signoff-release-flows: final eco-final
+
+# two flows at 8 threads each, on 15 cores
+signoff-flows:
+	@$(MAKE) --no-print-directory -j2 signoff-release-flows grade-final
+
+# the grade's own checks and hand-off read its setup, which names its SDC
+GRADE_CHECKS_ENV = FLOW_SETUP=$(GRADE_FLOW)/setup.tcl
+
+signoff: signoff-flows
 	@status=0; \
 	$(call own_checks,$(OUT),$(RTL_LIST),$(OUT)/1_synth.v,release); \
 	$(call own_checks,$(ECO_OUT),$(ECO_RTL_LIST),$(ECO_OUT)/ref/1_synth.v,eco); \
+	export $(GRADE_CHECKS_ENV); \
+	$(call own_checks,$(GRADE_OUT),$(ECO_RTL_LIST),$(GRADE_OUT)/1_synth.v,grade); \
+	unset FLOW_SETUP; \
 	$(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(ECO_OUT)/6_final.odb HANDOFF_SPEF=$(ECO_OUT)/6_final.spef \
 	  HANDOFF_NETLIST=$(ECO_OUT)/6_final.v HANDOFF_GDS=$(ECO_OUT)/6_final.gds HANDOFF_OUT=$(ECO_OUT)/handoff || status=1; \
+	$(GRADE_CHECKS_ENV) $(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(GRADE_OUT)/6_final.odb \
+	  HANDOFF_SPEF=$(GRADE_OUT)/6_final.spef HANDOFF_NETLIST=$(GRADE_OUT)/6_final.v HANDOFF_GDS=$(GRADE_OUT)/6_final.gds \
+	  HANDOFF_OUT=$(GRADE_OUT)/handoff SDC_func=$(GRADE_SDC) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -D build=$(ECO_OUT) -D release=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CONFIG) -D build=$(GRADE_OUT) -D release=$(ECO_OUT) $(SIGNOFF_FLAGS) > build/signoff_1100.log 2>&1 & grade=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff_release.log build/signoff_eco.log; \
+	wait $$grade || status=1; \
+	cat build/signoff_release.log build/signoff_eco.log build/signoff_1100.log; \
 	exit $$status

@@ -1,0 +1,37 @@
+# capture cells at their pins
+# Detailed placement left some capture flops and port buffers far from their
+# pins (cap_xi_valid's flop 34 um away in run r10), which spread a lane's
+# sampling offsets to 27.4 ps. Each such buffer and flop moves back to the
+# row of its pin, next to the west edge. Release 1.x does this in its ECO
+# stage, on the routed database. The grade does it in its clock-tree stage,
+# so that the main route takes those nets: moved in the ECO, they left 86
+# routing violations next to the west edge in the grade's first routed pass
+# (run r20). The ECO stage calls it again, and it should then move nothing.
+# Returns the cells moved.
+proc place_capture_cells {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach port [$block getBTerms] {
+    if {![string match cap_* [$port getName]]} continue
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    set flop ""
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set flop [$iterm getInst]
+      }
+    }
+    foreach inst [list $buffer $flop] column {0.3 1.5} {
+      lassign [$inst getLocation] x y
+      set target_x [expr {[$core xMin] + round($column * $dbu)}]
+      if {abs($y - $pin_y) <= round(1.5 * $dbu) && $x <= [$core xMin] + round(4.0 * $dbu)} continue
+      $inst setPlacementStatus PLACED
+      $inst setLocation $target_x [expr {$pin_y - round(0.135 * $dbu)}]
+      lappend moved $inst
+    }
+  }
+  return $moved
+}

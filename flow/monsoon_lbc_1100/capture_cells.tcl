@@ -3,11 +3,12 @@
 # pins (cap_xi_valid's flop 34 um away in run r10), which spread a lane's
 # sampling offsets to 27.4 ps. Each such buffer and flop moves back to the
 # row of its pin, next to the west edge. Release 1.x does this in its ECO
-# stage, on the routed database. The grade does it in its clock-tree stage,
-# so that the main route takes those nets: moved in the ECO, they left 86
-# routing violations next to the west edge in the grade's first routed pass
-# (run r20). The ECO stage calls it again, and it should then move nothing.
-# Returns the cells moved.
+# stage, on the routed database. The grade does it at the start of its
+# clock-tree stage, ahead of the tree and of legalization: moved in the ECO,
+# the cells left 86 routing violations next to the west edge (run r20), and
+# moved after the tree they left the XQ lane's clock arrivals 20.8 ps apart,
+# over the 20 ps target (run r21). The ECO stage calls it again, and it
+# should then move nothing. Returns the cells moved.
 proc place_capture_cells {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,6 @@
-# The grade's additions to release 1.x's clock-tree stage, in place of its
-# single setup repair_timing call there (released_stage.tcl puts them in).
-# Hold repair and detailed placement follow as released.
+# The grade's setup repair in release 1.x's clock-tree stage, in place of its
+# single repair_timing call there (released_stage.tcl puts it in). Hold
+# repair and detailed placement follow as released.
 
 # Setup: the grade closes setup by Vt first. LVT and SLVT cells share
 # footprints, so a swap costs no area against the utilization band. Release
@@ -12,8 +12,3 @@ report_cell_area $report_dir/cts_area_vt.txt
 report_corner_slacks $report_dir/cts_vt_slack.txt
 repair_timing -setup -setup_margin 40 -repair_tns 100 -max_utilization 75
 report_cell_area $report_dir/cts_area_setup.txt
-
-# capture cells at their pins, ahead of hold repair and legalization
-source flow/monsoon_lbc_1100/capture_cells.tcl
-puts "cts: [llength [place_capture_cells]] capture cells moved to their pins"
-estimate_parasitics -placement

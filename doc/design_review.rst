@@ -8,8 +8,8 @@ an ECO, was reviewed in the same way and gave E1 to E4. The plan of release
 1.2, the 1,100 MHz speed grade, gave G1 to G3: its port, crossing, clock,
 hold, scan, SLVT and throughput budgets were recomputed at 909 and 1,818 ps
 and hold, and G3 came from the sign-off command's power rules. Every finding
-below has been fixed in the specification. The grade is not yet built, so
-G1 and G2 name the runs that will cover them.
+below has been fixed in the specification. G1 and G2 were judged on the
+grade's final database in run r22.
 Bench runs are named by their ``test=`` plusarg, model tests by their names in
 ``model/test_lbc_model.py``.
 
@@ -250,7 +250,11 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        outline nor the utilization band is relaxed. A miss is listed.
      - the floorplan and scan check and ``make measure`` on the grade's
        placed and final databases, and the [frozen] outline check of the
-       grade's sign-off (not yet run)
+       grade's sign-off. Run r22: 54.4%, 14,835 um2, 32 um2 under the
+       bound, outline unchanged. The 40 um2 that the grade adds over
+       release 1.1 are 15 um2 of setup sizing and buffers, not offset by
+       downsizing, and 3,913 hold buffers against 3,644; both steps are
+       listed as open in the specification (section Implementation).
    * - G2
      - 2.75% x 1.10 = 3.03% on VSS if the standard cells caused the whole
        drop at the worst point, before SLVT leakage, and a workload at
@@ -260,7 +264,9 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        SLVT is kept to the cones that fail setup, and power and IR come from
        the workload at the grade's periods.
      - the power and IR checks of the grade's sign-off on the workload at
-       909, 1,818 and 4,000 ps (not yet run)
+       909, 1,818 and 4,000 ps. Run r22: 123.6 mW at TT, 1.89% on VDD and
+       2.39% on VSS at g_tap[1], against 2.68% and 2.75% for release 1.1;
+       SLVT 2.4% of the cells.
    * - G3
      - ``+period_ns`` set core_clk and derived rx_fclk and hclk as 2x and 4x,
        so a workload at 909 ps ran hclk at 3,636 ps. The power check runs no

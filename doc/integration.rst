@@ -10,7 +10,8 @@ the interface specification.
 
 These notes describe release 1.1, a functional ECO on release 1.0 that adds
 STATUS.COEF_STALL. Its pins, outline and port timing are release 1.0's, and
-its scan chains change (section Scan test).
+its scan chains change (section Scan test). Release 1.2, the 1,100 MHz
+speed grade, is described in the last section.
 
 Figures that change from run to run are given in tables, each with the run
 that measured it.
@@ -716,3 +717,48 @@ port:
 
     func   ss  capture             264     0.0   -198.7 cap_xi_data[5]             -0.4 cap_yq_data[7]         FAIL, setup differs by -198.7 ps at cap_xi_data[5], pessimistic
     compare: FAIL, 1 of 7 rows fail
+
+Release 1.2, the 1,100 MHz speed grade
+--------------------------------------
+
+Release 1.2 is a drop-in for release 1.1 at core_clk 909 ps, tx_fclk and
+rx_fclk 1,818 ps and hclk 4,000 ps. Its die, pins, pin layers and pin order
+are release 1.1's (the grade's sign-off compares them with release 1.1's
+final database and finds no change), so its LEF takes release 1.1's place.
+Its port budgets are given in the interface specification, section 1,100
+MHz speed grade. The grade is signed off (run r22) but not yet released.
+
+``make signoff`` writes its views into ``build/monsoon_lbc_1100/handoff/``,
+with the same names and the same kinds as release 1.1's (section Hand-off
+views). Its Liberty models are written at the grade's clocks, and its
+func SDC is ``constraints/monsoon_lbc_1100_func.sdc`` with the port budgets
+resolved; its shift SDC is release 1.x's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, run r22
+     - Value
+   * - core_clk insertion from the corner pin, SS
+     - 331.0 ps, at a capture regfile's read clock
+   * - tx_fclk insertion through the divider, SS
+     - 389.5 ps, at the tx_fclk port's falling edge
+   * - pattern lane spread, the 33 pins of a lane
+     - 26.6 (XI), 29.7 (XQ), 36.1 (YI), 37.3 ps (YQ), within 40 ps
+   * - capture sampling offsets
+     - 7.2 (XI), 11.9 (XQ), 9.3 (YI), 9.2 ps (YQ) in a lane, 16.7 ps over
+       all
+   * - Liberty arc sets
+     - 1,142 in func and 756 in shift, at SS, TT and FF, 454 pins each
+   * - models against the netlist
+     - 42 of 42 rows within the bounds, +4.2 ps optimistic at worst
+       (core_rst_n, func SS) and 6.8 ps pessimistic (hrdata[13], shift
+       SS hold)
+   * - power on the workload at the grade's clocks
+     - 123.6 mW at TT (estimate)
+   * - static IR drop
+     - 1.89% on VDD, 2.39% on VSS, at the tap SRAMs' supply pins
+
+The grade's grid has more straps than release 1.1's over the two tap SRAMs
+in the south-east corner (M5 and M6 at half pitch, and three more VDD
+straps on M7). They lie inside the block and do not change its supply pins.

@@ -1417,9 +1417,10 @@ Release 1.2 is the 1,100 MHz speed grade: a second implementation of
 release 1.1's function for a DSP that runs its core at 1.1 GHz, and a
 drop-in for release 1.1 with the same outline, pins and pin order. Its
 sign-off configuration and level name is ``monsoon_lbc_1100``. The grade is
-specified and constrained here, and its testbench runs at its clocks. No
-flow stage of it has been run, so it has no layout figure yet. Releases 1.0
-and 1.1 stay as released, and ``make`` still rebuilds both exactly.
+built, closed and signed off (section Implementation, runs r19 to r22) but
+not yet released: the clean-checkout build of all three releases that
+declares it has not been run. Releases 1.0 and 1.1 stay as released, and
+their files are not changed by the grade.
 
 Clocks
 ~~~~~~
@@ -1692,3 +1693,54 @@ What stays as released
 * Scan shift and its constraints.
 * The hand-off views and the own checks, which run on the grade's final
   database as on release 1.x's.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The grade's flow is ``flow/monsoon_lbc_1100``, built by ``make
+grade-final`` into ``build/monsoon_lbc_1100``. Its setup reads release
+1.x's and names the grade's functional constraints and synthesis target.
+Release 1.x's stage scripts run unchanged through ``released_stage.tcl``,
+which puts in the grade's setup, its grid and its two additions to the
+clock-tree stage; each replaced text must stand exactly once in the
+released script. The ECO stage is the grade's own.
+
+* Synthesis of release 1.1's RTL copy with the target at 909 ps gives the
+  same netlist as release 1.1's equivalence reference, 61,553 cells and
+  13,316 um2 (run r19). The released ABC script has no delay-target
+  placeholder, so the target does not enter the mapping, and no path at
+  placement called for a tighter synthesis.
+* Floorplan, pins, macro placement and scan are release 1.x's. The grid has
+  the half-pitch M5 and M6 straps and the VDD M7 straps over the tap SRAMs
+  (section Power grid and IR drop). The first drop map (run r20) put the
+  tap SRAMs first (2.39% on VSS) and the capture regfiles next at 1.60% on
+  VDD and 1.47% on VSS, so the grid was not extended to the regfiles.
+* At the start of the clock-tree stage the capture buffers and flops move
+  to the rows of their pins, as release 1.x's ECO stage does on the routed
+  database. Moved in the ECO, they left 86 routing violations (run r20);
+  moved after the tree, they spread lane XQ's clock by 20.8 ps (run r21).
+* Setup is repaired by Vt first (``repair_timing -sequence vt_swap``), then
+  by release 1.x's repair. The Vt pass swapped 360 cells and upsized 263.
+  The released repair added 127 buffers that isolate the pattern flops'
+  scan loads; without them the pattern outputs miss by 21.5 ps at one
+  corner (run r21's trial).
+* The ECO stage repairs hold on extracted parasitics as release 1.x's does,
+  and routes again around a pin without an access point.
+
+Run r22's final database, signed off with ``SIGNOFF PASS``: setup +24.5 ps
+at SS, hold +6.5 ps at FF in func and +9.4 ps in shift, IR drop 1.89% on
+VDD and 2.39% on VSS, 123.6 mW at TT on the workload at the grade's
+clocks, utilization 54.4% (14,835 um2, 32 um2 under the bound), SLVT 2.4%.
+Every own check passed on it, and its hand-off views were written and read
+back.
+
+Two steps of the order above were not followed, and are open:
+
+* Sizing was not offset. The Vt pass's 263 upsized cells and the released
+  repair's 127 buffers and 2 upsized cells took 15 um2, and no area was
+  recovered off the critical cones. The area still fits the band.
+* Hold was repaired by delay cells alone, as in release 1.x, and not first
+  by clock arrival: 3,913 hold buffers against release 1.1's 3,644. At run
+  r19's tree, 940 of the 3,423 buffers drove a scan flop's SI pin
+  directly, 149 a D pin and 1,513 another hold buffer.
+

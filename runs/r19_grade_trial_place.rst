@@ -137,10 +137,10 @@ Area and utilization
     after hold        9,176.2 um2 (+249, 3,423 hold buffers), 54.25%,
                       67.8 um2 below the 54.5% bound
 
-The clock tree and design repair add 301 um2, as in release 1.0, and hold
-repair 249 um2. Of the 3,423 hold buffers, 1,513 drive another hold
-buffer, 940 drive a scan flop's SI pin directly, and 149 a flop's D pin:
-most hold repair is on the shift paths between flops on different leaves.
+The clock tree and design repair add 301 um2, and hold repair 249 um2. Of
+the 3,423 hold buffers, 1,513 drive another hold buffer, 940 drive a scan
+flop's SI pin directly, 149 a flop's D pin and the rest the inputs of other
+cells; where each chain of buffers ends was not traced.
 
 SLVT share
 ----------

@@ -204,3 +204,48 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - not run
      - not run
+   * - r19
+     - working tree before 2ef3082, with copies of release 1.x's stage
+       scripts (release 1.2)
+     - the grade's trial: placement, trial report, congestion, early check
+     - -13.2 (placement, ideal clocks)
+     - -182.9
+     - not run
+     - 0
+     - not run
+     - 8,611
+     - 52.2%
+   * - r20
+     - working tree before 2ef3082 (release 1.2), ECO and finish in
+       build/grade_pass1
+     - first routed pass; ECO left 86 route violations; sign-off of that
+       database all but record
+     - +22.3 (sign-off)
+     - 0
+     - +7.9 ps at FF (func and shift)
+     - 0
+     - 86 router markers after the ECO; deck passed on the windows drawn
+     - 9,018 (sign-off), 9,211 with taps
+     - 54.4%
+   * - r21
+     - 2ef3082 (release 1.2)
+     - closure pass, capture cells placed after the tree; sign-off all but
+       record; capture offsets 20.8 ps in XQ, over 20
+     - +21.9 (sign-off)
+     - 0
+     - +7.3 ps at FF (func and shift)
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,016 (sign-off), 9,209 with taps
+     - 54.4%
+   * - r22
+     - ba0f747 (release 1.2)
+     - closure pass, capture cells placed before the tree; SIGNOFF PASS with
+       --record, own checks and hand-off pass
+     - +24.5 (sign-off)
+     - 0
+     - +6.5 ps at FF in func, +9.4 ps at FF in shift
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,019 (sign-off), 9,212 with taps
+     - 54.4%

@@ -42,16 +42,35 @@ every recorded figure with `runs/signoff.csv`, passed for both (see the run
 record). The lock check compared `signoff/monsoon_lbc.limits.toml` with the
 locked limits and passed. `signoff/pending` is empty.
 
-Release 1.2, the 1,100 MHz speed grade, is specified and constrained but
-not yet built (specification, section Release 1.2). It is a drop-in for
-release 1.1 with core_clk at 909 ps, tx_fclk and rx_fclk at 1,818 ps and
-hclk at 4,000 ps. Its sign-off configuration is
-`signoff/monsoon_lbc_1100.toml` and its functional constraints
-`constraints/monsoon_lbc_1100_func.sdc`. No flow stage of the grade has
-been run, so nothing in the table below is a figure of the grade. Its bench
-list runs in CI at the grade's clocks, and in run r18 all twelve runs
-passed and the calibration took 35,634 core cycles against the goal of
-42,000.
+Release 1.2, the 1,100 MHz speed grade, is built, closed and signed off
+but not yet released. It is a drop-in for release 1.1 with core_clk at
+909 ps, tx_fclk and rx_fclk at 1,818 ps and hclk at 4,000 ps, synthesized
+from release 1.1's RTL and laid out anew on release 1.1's outline, pins and
+macro placement (specification, section Release 1.2). Run r22 built it with
+`make grade-final THREADS=8` from commit ba0f747, and its sign-off ended
+
+    SIGNOFF PASS monsoon_lbc_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+in a `--record` run, which wrote the grade's rows into `runs/signoff.csv`.
+Every own check passed on its final database, and its hand-off views were
+written and read back (`runs/r22_grade_closure.rst`). What is open for the
+grade:
+
+- Release 1.2 is not declared. The one clean-checkout `make signoff
+  SIGNOFF_FLAGS=--record THREADS=8` that builds releases 1.0, 1.1 and the
+  grade into an empty build folder has not been run, so neither the
+  releases' rebuild to their recorded figures nor `signoff run --release`
+  on the grade has been seen.
+- The grade's setup repair upsized 265 cells and added 127 buffers
+  (15 um2) without recovering that area elsewhere, and its hold repair is
+  release 1.x's, by delay cells, not first by clock arrival. Both are the
+  specification's order, and neither was done; the area still fits the
+  band (54.4%).
+
+![The speed grade's final database, run r22](doc/images/monsoon_lbc_1100.png)
+
+The picture is the grade's final database drawn as release 1.1's above; the
+routed view is `doc/images/monsoon_lbc_1100_routed.png`.
 
 What each release includes and leaves out is stated in the specification,
 sections Release 1.0 and Release 1.1, and the integration notes list what
@@ -59,43 +78,46 @@ the hand-off views leave out.
 
 ## Targets
 
-Every figure comes from run r17 on release 1.1's final database (recorded
-in `runs/signoff.csv`). Run r16 of commit 2fcdcae, which has the same code,
+Release 1.1's figures come from run r17 on its final database (recorded in
+`runs/signoff.csv`). Run r16 of commit 2fcdcae, which has the same code,
 gave the same figures and the same final databases. Release 1.0's figures
-are in `runs/`, run r13, and r16 and r17 rebuilt them unchanged. The SRAM
-views are typical-only, so every timing figure that includes an SRAM is an
-estimate.
+are in `runs/`, run r13, and r16 and r17 rebuilt them unchanged. Release
+1.2's figures come from run r22 on the grade's final database; its limits
+are release 1.x's with the periods at 909 and 1,818 ps. The SRAM views are
+typical-only, so every timing figure that includes an SRAM is an estimate.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| setup in func at SS | 0 ps | +48.4 ps | sign-off |
-| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | sign-off |
-| setup in shift at SS | 0 ps | +4.72 ns | sign-off |
-| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | sign-off |
-| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | `make measure` |
-| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | `make measure` |
-| tx_fclk insertion through the divider | 420 ps | 400.8 ps | `make measure` |
-| the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | `make measure` |
-| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | `make measure` |
-| SLVT share of standard cells | at most 35% | 2.3% | `make measure` |
-| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | `make measure` |
-| outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | floorplan check, sign-off |
-| static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | sign-off |
-| DRC | no class beyond a stock block's | 0 markers in the windows judged | sign-off |
-| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | sign-off |
-| scan chains | 8, balanced, none over 1,107 | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
-| ECO: cells added, removed, resized, moved | 122, 0, 0, 0 (the ECO's goals) | 113, 0, 0, 0 | sign-off, frozen |
-| ECO: nets rerouted | 237 (the ECO's goal) | 200 | sign-off, frozen |
-| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | `make handoff-models` |
-| four-phase calibration | at most 42,000 core cycles | 35,672 | bench run test=workload |
-| coverage | 90% of lines and branches | 99.0%, 98.6% | sign-off |
-| mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | sign-off |
-| power on the workload | none | 116.0 mW at TT (estimate) | sign-off |
+| Target | Limit | Release 1.1 (r17) | Release 1.2 (r22) | Source |
+|---|---|---|---|---|
+| setup in func at SS | 0 ps | +48.4 ps at 1,000 ps | +24.5 ps at 909 ps | sign-off |
+| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | +6.5, +15.2, +14.9 ps | sign-off |
+| setup in shift at SS | 0 ps | +4.72 ns | +4.70 ns | sign-off |
+| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | +9.4, +15.2, +18.4 ps | sign-off |
+| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | 331.0 ps | `make measure` |
+| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | 65.6 ps (registers alone 50.4 ps) | `make measure` |
+| tx_fclk insertion through the divider | 420 ps | 400.8 ps | 389.5 ps | `make measure` |
+| the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | 37.3 ps (YQ) | `make measure` |
+| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | 11.9 ps (XQ), 16.7 ps | `make measure` |
+| SLVT share of standard cells | at most 35% | 2.3% | 2.4%, by unit in the run record | `make measure` |
+| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | 54.4% (14,835 um2) | `make measure` |
+| outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | the same, frozen against release 1.1 | floorplan check, sign-off |
+| static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | 1.89% VDD, 2.39% VSS | sign-off |
+| DRC | no class beyond a stock block's | 0 markers in the windows judged | 0 markers in the windows judged | sign-off |
+| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | 0 of 66,243 signal nets open, 0 shorts | sign-off |
+| scan chains | 8, balanced, none over 1,107 | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
+| ECO: cells added, removed, resized, moved | 122, 0, 0, 0 (the ECO's goals) | 113, 0, 0, 0 | not applicable | sign-off, frozen |
+| ECO: nets rerouted | 237 (the ECO's goal) | 200 | not applicable | sign-off, frozen |
+| pins, pin order and outline against release 1.1 | unchanged | not applicable | 0 changes | sign-off, frozen |
+| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | 42 of 42 rows, +4.2 and -6.8 ps at worst | `make handoff-models` |
+| four-phase calibration | at most 42,000 core cycles | 35,672 | 35,634 | bench run test=workload |
+| coverage | 90% of lines and branches | 99.0%, 98.6% | 98.9%, 98.6% | sign-off |
+| mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | 96.7%, 80.0% | sign-off |
+| power on the workload | none | 116.0 mW at TT (estimate) | 123.6 mW at TT (estimate) | sign-off |
 
 Runs and their records are in `runs/`; run r17's is
 `runs/r17_release_signoff.rst`, and run r18's, on the testbench's clock
 period options and the speed grade's clocks, is
-`runs/r18_testbench_clock_periods.rst`.
+`runs/r18_testbench_clock_periods.rst`. The grade's passes are runs r19
+(trial at placement), r20 (first routed pass), r21 and r22 (closure).
 
 ## Layout of the repository
 
@@ -106,9 +128,9 @@ period options and the speed grade's clocks, is
 | `tb/` | top-level testbench, SRAM simulation models and the synchronizer jitter model |
 | `model/` | bit-exact reference model of correlation and solve, with its tests |
 | `constraints/` | SDC for the func and shift modes |
-| `flow/` | Tcl flow library and the block's stage scripts |
+| `flow/` | Tcl flow library, the block's stage scripts and, in `flow/monsoon_lbc_1100/`, the speed grade's setup, grid, clock-tree additions and ECO stage |
 | `scripts/` | helper scripts of the flow, the project's own checks and two diagnostics that run records use |
-| `mk/` | make rules of the own checks and the hand-off |
+| `mk/` | make rules of the own checks, the hand-off and the speed grade's flow |
 | `tests/` | scan shift and four-state reset simulations, and bad inputs for the own checks |
 | `signoff/` | sign-off configurations of release 1.0, the ECO and the speed grade, locked limits and open items |
 | `speed_grade/` | the 1,100 MHz grade's design file, with its clocks and bench list |
@@ -138,7 +160,13 @@ detailed placement with the scan chains stitched, the floorplan and scan target 
 the shift mode's cuts to scan flops' D pins, the four-state reset simulation
 on the RTL and the synthesized netlist, the reset-order test with
 synchronizer jitter (each of these with its check on a bad input), and
-`signoff run --early` on the placed database.
+`signoff run --early` on the placed database. For the speed grade it runs
+the flow through detailed placement (`make grade-place`), the floorplan and
+scan target check on that database and `signoff run
+signoff/monsoon_lbc_1100.toml --early` on it. A CI run measured 21 minutes
+on a clean clone of commit ba0f747 with 7 of the 15 cores. The grade's
+clock tree, routing, sign-off, own checks and hand-off are left to `make
+signoff`, which takes over an hour for the grade alone.
 
 The speed grade's bench list is release 1.1's twelve runs with
 `+rx_period_ns=1.818 +hclk_period_ns=4.0`, and the sign-off command adds
@@ -169,6 +197,22 @@ handoff-models`, and runs `signoff run` on both configurations side by side.
 It fails if any of them fails, and `SIGNOFF_FLAGS=--record` records both
 runs in `runs/signoff.csv`. Each stage reruns only when the content of its
 inputs changes, and the flow is pinned at 8 threads (`THREADS`).
+
+The same command builds release 1.2, the speed grade, under
+`build/monsoon_lbc_1100/`, beside release 1.0's and 1.1's flow (`make -j2`
+of the two chains, 8 threads each). The grade synthesizes release 1.1's
+patched copy and runs release 1.x's stage scripts through
+`flow/monsoon_lbc_1100/released_stage.tcl`, with its own setup
+(`constraints/monsoon_lbc_1100_func.sdc`), grid, clock-tree additions and
+ECO stage. Its own checks and hand-off run with
+`FLOW_SETUP=flow/monsoon_lbc_1100/setup.tcl`, which the own-check scripts
+read in place of release 1.x's setup, and its hand-off goes to
+`build/monsoon_lbc_1100/handoff/`. The third sign-off is `signoff run
+signoff/monsoon_lbc_1100.toml`, whose [frozen] table reads release 1.1's
+final database. Stages of the grade alone: `make grade-synth`,
+`grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-final`,
+and `make grade-trial` and `grade-trial-congestion` for the placement
+trial.
 
 `make handoff` writes into `build/monsoon_lbc/handoff/` (or `HANDOFF_OUT`) the GDS, the LEF, a
 Liberty model for each mode (func, shift) at SS, TT and FF, the netlist, the

@@ -210,8 +210,9 @@ include $(wildcard mk/*.mk)
 # are rebuilt as needed, the grade's flow beside release 1.0's and the ECO's.
 # The project's own checks run on the three final databases, the hand-off
 # views are written from release 1.1's and the grade's, and the sign-off
-# command judges all three, side by side. Each step runs even when an
-# earlier one fails, and the target fails if any did.
+# command judges releases 1.0 and 1.1 side by side and then the grade:
+# three sign-offs at once ran out of the machine's 48 GB (run r23). Each
+# step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 
 # own checks on final database folder $(1), with RTL list $(2), synthesized
@@ -251,9 +252,8 @@ signoff: signoff-flows
 	  HANDOFF_OUT=$(GRADE_OUT)/handoff SDC_func=$(GRADE_SDC) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) -D build=$(ECO_OUT) -D release=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
-	signoff run $(GRADE_CONFIG) -D build=$(GRADE_OUT) -D release=$(ECO_OUT) $(SIGNOFF_FLAGS) > build/signoff_1100.log 2>&1 & grade=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	wait $$grade || status=1; \
+	signoff run $(GRADE_CONFIG) -D build=$(GRADE_OUT) -D release=$(ECO_OUT) $(SIGNOFF_FLAGS) > build/signoff_1100.log 2>&1 || status=1; \
 	cat build/signoff_release.log build/signoff_eco.log build/signoff_1100.log; \
 	exit $$status

@@ -1418,8 +1418,9 @@ release 1.1's function for a DSP that runs its core at 1.1 GHz, and a
 drop-in for release 1.1 with the same outline, pins and pin order. Its
 sign-off configuration and level name is ``monsoon_lbc_1100``. The grade is
 built, closed and signed off (section Implementation, runs r19 to r22) but
-not yet released: the clean-checkout build of all three releases that
-declares it has not been run. Releases 1.0 and 1.1 stay as released, and
+not yet released: the first clean-checkout build of all three releases
+(run r23) rebuilt the grade exactly but ran out of memory in its sign-off
+step, so the build that declares it is still to run. Releases 1.0 and 1.1 stay as released, and
 their files are not changed by the grade.
 
 Clocks

@@ -249,3 +249,14 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router; deck passed on the windows drawn
      - 9,019 (sign-off), 9,212 with taps
      - 54.4%
+   * - r23
+     - 248588e, clean checkout, make signoff of releases 1.0, 1.1 and 1.2
+     - all three flows to GDS, own checks and both hand-offs pass; the three
+       sign-offs side by side ran out of memory, no verdict
+     - not judged (sign-off killed)
+     - not judged
+     - not judged
+     - 0
+     - 0 router
+     - 9,160, 9,172 and 9,212 with taps
+     - 54.2%, 54.2%, 54.4%

@@ -56,11 +56,15 @@ Every own check passed on its final database, and its hand-off views were
 written and read back (`runs/r22_grade_closure.rst`). What is open for the
 grade:
 
-- Release 1.2 is not declared. The one clean-checkout `make signoff
-  SIGNOFF_FLAGS=--record THREADS=8` that builds releases 1.0, 1.1 and the
-  grade into an empty build folder has not been run, so neither the
-  releases' rebuild to their recorded figures nor `signoff run --release`
-  on the grade has been seen.
+- Release 1.2 is not declared. Run r23, the first clean-checkout `make
+  signoff SIGNOFF_FLAGS=--record THREADS=8` of all three releases (commit
+  248588e), rebuilt the grade's databases byte for byte as run r22's and
+  passed every own check and both hand-offs, but its three sign-offs, run
+  side by side, ran the machine out of memory and none gave a verdict
+  (`runs/r23_release_attempt.rst`). `signoff run --release` then passed
+  on its rebuilt releases 1.0 and 1.1. `make signoff` now runs the grade's
+  sign-off after the other two. The uninterrupted run that declares
+  release 1.2, and `signoff run --release` on the grade, are still to do.
 - The grade's setup repair upsized 265 cells and added 127 buffers
   (15 um2) without recovering that area elsewhere, and its hold repair is
   release 1.x's, by delay cells, not first by clock arrival. Both are the
@@ -117,7 +121,8 @@ Runs and their records are in `runs/`; run r17's is
 `runs/r17_release_signoff.rst`, and run r18's, on the testbench's clock
 period options and the speed grade's clocks, is
 `runs/r18_testbench_clock_periods.rst`. The grade's passes are runs r19
-(trial at placement), r20 (first routed pass), r21 and r22 (closure).
+(trial at placement), r20 (first routed pass), r21 and r22 (closure), and
+r23 is the first clean-checkout build of all three releases.
 
 ## Layout of the repository
 
@@ -193,7 +198,8 @@ it runs the floorplan and scan target check, the shift proof, `make measure`
 (a shift through every chain, with the order inside each chain) and the
 reset simulation on the RTL, the synthesized and the final netlist. It
 writes the hand-off views from release 1.1's database with `make handoff
-handoff-models`, and runs `signoff run` on both configurations side by side.
+handoff-models`, and runs `signoff run` on both configurations side by side
+and then on the grade's (three at once ran out of memory in run r23).
 It fails if any of them fails, and `SIGNOFF_FLAGS=--record` records both
 runs in `runs/signoff.csv`. Each stage reruns only when the content of its
 inputs changes, and the flow is pinned at 8 threads (`THREADS`).

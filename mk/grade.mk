@@ -104,6 +104,21 @@ grade-trial: $(TRIAL_DB)
 	if [ $$status -ne 0 ]; then tail -n 5 $(GRADE_OUT)/logs/trial_$(TRIAL_TAG)_*.log; exit 1; fi; \
 	head -20 $(GRADE_OUT)/reports/trial_$(TRIAL_TAG)_func.txt $(GRADE_OUT)/reports/trial_$(TRIAL_TAG)_shift.txt
 
+# hold census of the clock-tree database: the misses that its hold buffers
+# answer, by clock pair, with the fast corner alone and with both corners
+CENSUS_DB ?= $(GRADE_OUT)/4_cts.odb
+CENSUS_TAG ?= cts
+.PHONY: grade-hold-census
+grade-hold-census: $(CENSUS_DB)
+	@mkdir -p $(GRADE_OUT)/logs $(GRADE_OUT)/reports; pids=; for corners in fast both; do \
+	  TRIAL_DB=$(CENSUS_DB) CENSUS_CORNERS=$$corners \
+	    TRIAL_REPORT=$(GRADE_OUT)/reports/hold_census_$(CENSUS_TAG)_$$corners.txt \
+	    $(GRADE_ENV) FLOW_THREADS=4 openroad -no_init -threads 4 -exit $(GRADE_FLOW)/hold_census.tcl \
+	    > $(GRADE_OUT)/logs/hold_census_$(CENSUS_TAG)_$$corners.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(GRADE_OUT)/logs/hold_census_$(CENSUS_TAG)_*.log; exit 1; fi; \
+	cat $(GRADE_OUT)/reports/hold_census_$(CENSUS_TAG)_fast.txt $(GRADE_OUT)/reports/hold_census_$(CENSUS_TAG)_both.txt
+
 # congestion of the placed database, by a global route that is not kept
 grade-trial-congestion: $(GRADE_OUT)/3_place.odb
 	@$(GRADE_ENV) FLOW_THREADS=4 QT_QPA_PLATFORM=offscreen $(RUN) trial_congestion $(GRADE_OUT) \

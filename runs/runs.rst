@@ -260,3 +260,15 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router
      - 9,160, 9,172 and 9,212 with taps
      - 54.2%, 54.2%, 54.4%
+   * - r24
+     - 3c1b9ab with the recovery step of the next commit, less its slew
+       guard (not committed in this form)
+     - SIGNOFF PASS; the recovery offset the setup repairs at the tree, and
+       global route's slew repair (225 buffers) gave more back
+     - +24.2 (sign-off)
+     - 0
+     - +7.5 ps at FF in func, +9.6 ps at FF in shift
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,047 (sign-off), 9,241 with taps
+     - 54.5%

@@ -67,6 +67,20 @@ for {set index 0} {$index < 4} {incr index} {
     -location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
 }
 
+# slews on extracted parasitics
+# Global-route parasitics can read a long net under the libraries' 320 ps
+# limit where extraction puts it over: in run r25 sign-off found 40 pins
+# over, at most 347 ps, on one BUFx10 that drives 99 gates, a net that
+# global routing had passed. Slews are therefore repaired here, on the
+# extracted parasitics, with a 10% margin, and with test_mode and scan_en
+# free as in release 1.x's repairs. Every placed cell is locked, so a cell
+# keeps its footprint; a buffer that the repair adds is legalized and routed
+# with the hold buffers.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+set_case_analysis 0 $test_ports
+
 repair_hold_with_shift 10
 detailed_placement
 set added {}

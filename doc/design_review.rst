@@ -250,11 +250,12 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        outline nor the utilization band is relaxed. A miss is listed.
      - the floorplan and scan check and ``make measure`` on the grade's
        placed and final databases, and the [frozen] outline check of the
-       grade's sign-off. Run r22: 54.4%, 14,835 um2, 32 um2 under the
-       bound, outline unchanged. The 40 um2 that the grade adds over
-       release 1.1 are 15 um2 of setup sizing and buffers, not offset by
-       downsizing, and 3,913 hold buffers against 3,644; both steps are
-       listed as open in the specification (section Implementation).
+       grade's sign-off. Run r26: 54.3%, 14,819 um2, 48 um2 under the
+       bound, outline unchanged. The 5.79 um2 of upsizing are offset by
+       9.84 um2 recovered off the critical cones; release 1.x's 127
+       buffers (9.26 um2) and 3,812 hold buffers against 3,644 make the
+       24 um2 that the grade adds over release 1.1 (specification,
+       section Implementation).
    * - G2
      - 2.75% x 1.10 = 3.03% on VSS if the standard cells caused the whole
        drop at the worst point, before SLVT leakage, and a workload at
@@ -264,9 +265,9 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        SLVT is kept to the cones that fail setup, and power and IR come from
        the workload at the grade's periods.
      - the power and IR checks of the grade's sign-off on the workload at
-       909, 1,818 and 4,000 ps. Run r22: 123.6 mW at TT, 1.89% on VDD and
+       909, 1,818 and 4,000 ps. Run r26: 123.6 mW at TT, 1.89% on VDD and
        2.39% on VSS at g_tap[1], against 2.68% and 2.75% for release 1.1;
-       SLVT 2.4% of the cells.
+       SLVT 2.5% of the cells.
    * - G3
      - ``+period_ns`` set core_clk and derived rx_fclk and hclk as 2x and 4x,
        so a workload at 909 ps ran hclk at 3,636 ps. The power check runs no

@@ -1725,23 +1725,54 @@ released script. The ECO stage is the grade's own.
   The released repair added 127 buffers that isolate the pattern flops'
   scan loads; without them the pattern outputs miss by 21.5 ps at one
   corner (run r21's trial).
-* The ECO stage repairs hold on extracted parasitics as release 1.x's does,
-  and routes again around a pin without an access point.
+* Upsizing is offset off the critical cones (from run r25 on). After the
+  two setup repairs, ``repair_timing -recover_power`` downsizes cells, or
+  moves them to a slower Vt, on paths with slack; a changed cell whose
+  output slew at SS exceeds 60% of the libraries' 320 ps limit gets its
+  former cell back; and a Vt-only repair restores the 40 ps margin. The
+  pattern outputs' cones are kept out of the recovery, because with both
+  corners loaded the flow reads them up to 110 ps short against the
+  forwarded clock, and the recovery lets paths fall to the session's worst
+  slack. The stage reports the upsizing, the buffers and the recovered
+  area apart (``cts_sizing_offset.txt``): 5.79 um2 upsized and 9.84 um2
+  recovered; with the 127 buffers (9.26 um2) the setup repairs still add
+  5.21 um2 at the tree. Without the slew guard (run r24) global routing
+  found 101 slew misses, and their repair gave back more area than the
+  recovery had saved.
+* The ECO stage repairs slews on the extracted parasitics with a 10%
+  margin (from run r26 on), then hold as release 1.x's does, and routes
+  again around a pin without an access point. Run r25's sign-off failed on
+  slews alone: 40 pins of one net, a BUFx10 driving 99 gates, at most
+  347 ps against 320, which global routing had passed.
 
-Run r22's final database, signed off with ``SIGNOFF PASS``: setup +24.5 ps
-at SS, hold +6.5 ps at FF in func and +9.4 ps in shift, IR drop 1.89% on
-VDD and 2.39% on VSS, 123.6 mW at TT on the workload at the grade's
-clocks, utilization 54.4% (14,835 um2, 32 um2 under the bound), SLVT 2.4%.
-Every own check passed on it, and its hand-off views were written and read
-back.
+Hold is repaired first by clock arrival and then by delay cells, in
+release 1.x's order: the SRAM clock pins are hung on the tree net that
+should put them 35 ps ahead of their input registers, and what is left is
+repaired by delay cells. ``make grade-hold-census`` removes the hold
+buffers of a clock-tree database and counts the misses at FF by cause
+(run r24's record). On run r24's tree, with the fast corner alone, 592
+endpoints fail: 240 SRAM input pins (worst -41.4 ps, half of the total
+shortfall), 293 scan SI pins and 59 D pins. The clock-arrival step reaches
+its targets only in part, and this is listed as a weakness:
 
-Two steps of the order above were not followed, and are open:
+* the 28 macro clock pins land 2 to 76 ps after their targets, because the
+  tree nets within reach arrive later, and the hand-built trunk above them
+  is left out, since SRAMs hung there arrived up to 140 ps ahead of the
+  latest registers against the 80 ps skew target (run r06). A reach of
+  80 um in place of 40 did not bring them closer (run r24's trial);
+* the scan SI misses come from neighbouring chain flops on different leaf
+  nets, and moving register clocks is bounded by the same skew target;
+* with both corners loaded, the flow sees 130 core_clk to tx_fclk misses
+  at FF, down to -94.2 ps, where the fast corner alone sees 10, down to
+  -16.4 ps: the divided clock gets the slow corner's latency up to its
+  divider. At SS the same crossing fails 109 endpoints by up to 38.9 ps,
+  since the tx_fclk tree arrives after core_clk's. How many of the 374
+  buffers on that crossing answer only the two-corner error was not
+  measured.
 
-* Sizing was not offset. The Vt pass's 263 upsized cells and the released
-  repair's 127 buffers and 2 upsized cells took 15 um2, and no area was
-  recovered off the critical cones. The area still fits the band.
-* Hold was repaired by delay cells alone, as in release 1.x, and not first
-  by clock arrival: 3,913 hold buffers against release 1.1's 3,644. At run
-  r19's tree, 940 of the 3,423 buffers drove a scan flop's SI pin
-  directly, 149 a D pin and 1,513 another hold buffer.
-
+Run r26's final database (commit 0e32906's flow), signed off with
+``SIGNOFF PASS``: setup +21.1 ps at SS, hold +6.4 ps at FF in func and in
+shift, IR drop 1.89% on VDD and 2.39% on VSS, 123.6 mW at TT on the
+workload at the grade's clocks, utilization 54.3% (14,819 um2, 16 um2
+below run r22's), 3,812 hold buffers against run r22's 3,913 and release
+1.1's 3,644, SLVT 2.5%.

@@ -272,3 +272,24 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router; deck passed on the windows drawn
      - 9,047 (sign-off), 9,241 with taps
      - 54.5%
+   * - r25
+     - d2ad483's flow less its area-report split
+     - SIGNOFF FAIL on slews alone (40 pins of one net over 320 ps, 347 at
+       worst); upsizing offset, 5.79 um2 upsized and 9.84 um2 recovered
+     - +21.1 (sign-off)
+     - 0
+     - +6.4 ps at FF in func and in shift
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,002 (sign-off), 9,196 with taps
+     - 54.3%
+   * - r26
+     - 0e32906, restarted at the ECO stage
+     - SIGNOFF PASS; slews repaired on extracted parasitics in the ECO
+     - +21.1 (sign-off)
+     - 0
+     - +6.4 ps at FF in func and in shift
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,003 (sign-off), 9,196 with taps
+     - 54.3%

@@ -43,35 +43,32 @@ record). The lock check compared `signoff/monsoon_lbc.limits.toml` with the
 locked limits and passed. `signoff/pending` is empty.
 
 Release 1.2, the 1,100 MHz speed grade, is built, closed and signed off
-but not yet released. It is a drop-in for release 1.1 with core_clk at
+but not yet declared. It is a drop-in for release 1.1 with core_clk at
 909 ps, tx_fclk and rx_fclk at 1,818 ps and hclk at 4,000 ps, synthesized
 from release 1.1's RTL and laid out anew on release 1.1's outline, pins and
-macro placement (specification, section Release 1.2). Run r22 built it with
-`make grade-final THREADS=8` from commit ba0f747, and its sign-off ended
+macro placement (specification, section Release 1.2). Run r26 built it
+with `make grade-final THREADS=8` from commit 0e32906, and its sign-off
+ended
 
-    SIGNOFF PASS monsoon_lbc_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS monsoon_lbc_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-in a `--record` run, which wrote the grade's rows into `runs/signoff.csv`.
-Every own check passed on its final database, and its hand-off views were
-written and read back (`runs/r22_grade_closure.rst`). What is open for the
-grade:
+(`runs/r26_grade_eco_slews.rst`). Its flow offsets the setup repair's
+upsizing by downsizing off the critical cones (5.79 um2 upsized, 9.84 um2
+recovered), repairs hold first by clock arrival and then by delay cells,
+and repairs slews on extracted parasitics in its ECO stage. The
+specification, section Implementation, gives the figures and the hold
+census by cause. What is open for the grade:
 
-- Release 1.2 is not declared. Run r23, the first clean-checkout `make
-  signoff SIGNOFF_FLAGS=--record THREADS=8` of all three releases (commit
-  248588e), rebuilt the grade's databases byte for byte as run r22's and
-  passed every own check and both hand-offs, but its three sign-offs, run
-  side by side, ran the machine out of memory and none gave a verdict
-  (`runs/r23_release_attempt.rst`). `signoff run --release` then passed
-  on its rebuilt releases 1.0 and 1.1. `make signoff` now runs the grade's
-  sign-off after the other two. The uninterrupted run that declares
-  release 1.2, and `signoff run --release` on the grade, are still to do.
-- The grade's setup repair upsized 265 cells and added 127 buffers
-  (15 um2) without recovering that area elsewhere, and its hold repair is
-  release 1.x's, by delay cells, not first by clock arrival. Both are the
-  specification's order, and neither was done; the area still fits the
-  band (54.4%).
+- Release 1.2 is not declared: the clean-checkout `make signoff
+  SIGNOFF_FLAGS=--record THREADS=8` of commit 0e32906 (run r27) and
+  `signoff run --release` on all three releases are still to finish.
+  Until then the grade's rows in `runs/signoff.csv` are run r22's.
+- The clock-arrival step of the hold repair reaches its targets only in
+  part: the SRAM clock pins land 2 to 76 ps after the 35 ps lead that they
+  are hung for, and the flow, with both corners loaded, sees core_clk to
+  tx_fclk hold misses at FF that sign-off does not (run r24's census).
 
-![The speed grade's final database, run r22](doc/images/monsoon_lbc_1100.png)
+![The speed grade's final database, run r26](doc/images/monsoon_lbc_1100.png)
 
 The picture is the grade's final database drawn as release 1.1's above; the
 routed view is `doc/images/monsoon_lbc_1100_routed.png`.

@@ -93,6 +93,23 @@ foreach cell [get_cells [get_fanin -to $grade_pattern_ports -only_cells -flat]] 
     lappend grade_kept $inst
   }
 }
+# The cells on the ports' nets are kept out too: their drive and load are
+# what the hand-off models give a chip, and the grade is a drop-in for
+# release 1.1. In run r26 the recovery took coef_rx_valid's output buffer
+# down to BUFx2, whose 23 fF limit halved the model's load index, and the
+# hand-off's check found the earliest clock-to-output 14.5 ps after the
+# latest at 46 fF (run r27).
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend grade_kept $inst
+    }
+  }
+}
 set_false_path -to $grade_pattern_ports
 set grade_before [dict create]
 foreach cell [get_cells *] {
@@ -138,7 +155,7 @@ lassign [grade_area_change $grade_masters_tree $grade_masters_setup] grade_upsiz
 lassign [grade_area_change $grade_masters_setup [grade_masters]] grade_resized_back grade_added_back grade_removed_back
 set grade_recovered [expr {-$grade_resized_back}]
 set handle [open $report_dir/cts_sizing_offset.txt w]
-puts $handle [format "cells kept out of the recovery (pattern output cones): %d" [llength $grade_kept]]
+puts $handle [format "cells kept out of the recovery (pattern output cones, cells on port nets): %d" [llength $grade_kept]]
 puts $handle [format "cells changed by the recovery: %d, of which %d given their former cell back (output slew over %.0f ps)" \
   $grade_changed $grade_reverted $grade_slew_limit]
 puts $handle ""

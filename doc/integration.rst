@@ -726,7 +726,10 @@ rx_fclk 1,818 ps and hclk 4,000 ps. Its die, pins, pin layers and pin order
 are release 1.1's (the grade's sign-off compares them with release 1.1's
 final database and finds no change), so its LEF takes release 1.1's place.
 Its port budgets are given in the interface specification, section 1,100
-MHz speed grade. The grade is signed off (run r22) but not yet released.
+MHz speed grade. The grade is signed off (runs r26 and r27) but not yet
+released, and its views below are run r22's: run r27's hand-off of the
+later database failed its own check on the coef_rx_valid model (section
+Implementation of the specification).
 
 ``make signoff`` writes its views into ``build/monsoon_lbc_1100/handoff/``,
 with the same names and the same kinds as release 1.1's (section Hand-off
@@ -737,7 +740,7 @@ resolved; its shift SDC is release 1.x's.
 .. list-table::
    :header-rows: 1
 
-   * - Item, run r22
+   * - Item, run r22 (the views' database)
      - Value
    * - core_clk insertion from the corner pin, SS
      - 331.0 ps, at a capture regfile's read clock

@@ -1745,6 +1745,13 @@ released script. The ECO stage is the grade's own.
   slews alone: 40 pins of one net, a BUFx10 driving 99 gates, at most
   347 ps against 320, which global routing had passed.
 
+* Every cell on a port's net is kept out of the recovery (from commit
+  a59084d on). Run r27's hand-off failed its own check on the coef_rx_valid
+  model: the recovery had taken that output's buffer from BUFx4 to BUFx2,
+  the model's load index halved, and the earliest clock-to-output read
+  14.5 ps after the latest at 46 fF. The grade is a drop-in for release
+  1.1, so its port drivers stay as the setup repairs leave them.
+
 Hold is repaired first by clock arrival and then by delay cells, in
 release 1.x's order: the SRAM clock pins are hung on the tree net that
 should put them 35 ps ahead of their input registers, and what is left is
@@ -1775,4 +1782,5 @@ Run r26's final database (commit 0e32906's flow), signed off with
 shift, IR drop 1.89% on VDD and 2.39% on VSS, 123.6 mW at TT on the
 workload at the grade's clocks, utilization 54.3% (14,819 um2, 16 um2
 below run r22's), 3,812 hold buffers against run r22's 3,913 and release
-1.1's 3,644, SLVT 2.5%.
+1.1's 3,644, SLVT 2.5%. Run r27 rebuilt it byte for byte from a clean
+checkout, and its own checks passed there; its hand-off did not (above).

@@ -293,3 +293,14 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router; deck passed on the windows drawn
      - 9,003 (sign-off), 9,196 with taps
      - 54.3%
+   * - r27
+     - 0e32906, clean checkout, make signoff of releases 1.0, 1.1 and 1.2
+     - three SIGNOFF PASS and three --release passes, own checks pass; the
+       grade's hand-off fails its check on the coef_rx_valid model
+     - +21.1 (grade, sign-off)
+     - 0
+     - +6.4 ps at FF in func and in shift (grade)
+     - 0
+     - 0 router
+     - 8,967, 8,979 and 9,003 (sign-off)
+     - 54.2%, 54.2%, 54.3%

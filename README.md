@@ -59,10 +59,16 @@ and repairs slews on extracted parasitics in its ECO stage. The
 specification, section Implementation, gives the figures and the hold
 census by cause. What is open for the grade:
 
-- Release 1.2 is not declared: the clean-checkout `make signoff
-  SIGNOFF_FLAGS=--record THREADS=8` of commit 0e32906 (run r27) and
-  `signoff run --release` on all three releases are still to finish.
-  Until then the grade's rows in `runs/signoff.csv` are run r22's.
+- Release 1.2 is not declared. Run r27, the clean-checkout `make signoff
+  SIGNOFF_FLAGS=--record THREADS=8` of commit 0e32906, rebuilt all three
+  releases, and all three sign-offs ended SIGNOFF PASS, every own check
+  passed on the three final databases, and release 1.1's hand-off passed;
+  but the grade's hand-off failed its own check on the coef_rx_valid
+  model, because the sizing recovery had downsized that output's buffer
+  (`runs/r27_release_attempt.rst`). `signoff run --release` passed for
+  releases 1.0 and 1.1 in the same clone. Commit a59084d keeps the port
+  drivers out of the recovery; run r28 (below) is its pass, and the
+  clean-checkout run that declares release 1.2 is still to do.
 - The clock-arrival step of the hold repair reaches its targets only in
   part: the SRAM clock pins land 2 to 76 ps after the 35 ps lead that they
   are hung for, and the flow, with both corners loaded, sees core_clk to
@@ -83,32 +89,33 @@ Release 1.1's figures come from run r17 on its final database (recorded in
 `runs/signoff.csv`). Run r16 of commit 2fcdcae, which has the same code,
 gave the same figures and the same final databases. Release 1.0's figures
 are in `runs/`, run r13, and r16 and r17 rebuilt them unchanged. Release
-1.2's figures come from run r22 on the grade's final database; its limits
-are release 1.x's with the periods at 909 and 1,818 ps. The SRAM views are
+1.2's figures come from run r26 on the grade's final database of commit
+0e32906, which run r27 rebuilt byte for byte from a clean checkout; its
+limits are release 1.x's with the periods at 909 and 1,818 ps. The SRAM views are
 typical-only, so every timing figure that includes an SRAM is an estimate.
 
-| Target | Limit | Release 1.1 (r17) | Release 1.2 (r22) | Source |
+| Target | Limit | Release 1.1 (r17) | Release 1.2 (r26; r27 rebuilt the same database) | Source |
 |---|---|---|---|---|
-| setup in func at SS | 0 ps | +48.4 ps at 1,000 ps | +24.5 ps at 909 ps | sign-off |
-| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | +6.5, +15.2, +14.9 ps | sign-off |
-| setup in shift at SS | 0 ps | +4.72 ns | +4.70 ns | sign-off |
-| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | +9.4, +15.2, +18.4 ps | sign-off |
-| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | 331.0 ps | `make measure` |
-| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | 65.6 ps (registers alone 50.4 ps) | `make measure` |
-| tx_fclk insertion through the divider | 420 ps | 400.8 ps | 389.5 ps | `make measure` |
-| the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | 37.3 ps (YQ) | `make measure` |
-| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | 11.9 ps (XQ), 16.7 ps | `make measure` |
-| SLVT share of standard cells | at most 35% | 2.3% | 2.4%, by unit in the run record | `make measure` |
-| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | 54.4% (14,835 um2) | `make measure` |
+| setup in func at SS | 0 ps | +48.4 ps at 1,000 ps | +21.1 ps at 909 ps | sign-off |
+| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | +6.4, +14.9, +21.7 ps | sign-off |
+| setup in shift at SS | 0 ps | +4.72 ns | +4.67 ns | sign-off |
+| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | +6.4, +14.9, +24.9 ps | sign-off |
+| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | 327.0 ps | `make measure` |
+| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | 64.8 ps (registers alone 52.0 ps) | `make measure` |
+| tx_fclk insertion through the divider | 420 ps | 400.8 ps | 390.1 ps | `make measure` |
+| the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | 37.5 ps (YQ) | `make measure` |
+| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | 11.9 ps (XQ), 16.3 ps | `make measure` |
+| SLVT share of standard cells | at most 35% | 2.3% | 2.5%, by unit in the run record | `make measure` |
+| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | 54.3% (14,819 um2) | `make measure` |
 | outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | the same, frozen against release 1.1 | floorplan check, sign-off |
 | static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | 1.89% VDD, 2.39% VSS | sign-off |
 | DRC | no class beyond a stock block's | 0 markers in the windows judged | 0 markers in the windows judged | sign-off |
-| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | 0 of 66,243 signal nets open, 0 shorts | sign-off |
+| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | 0 of 66,146 signal nets open, 0 shorts | sign-off |
 | scan chains | 8, balanced, none over 1,107 | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
 | ECO: cells added, removed, resized, moved | 122, 0, 0, 0 (the ECO's goals) | 113, 0, 0, 0 | not applicable | sign-off, frozen |
 | ECO: nets rerouted | 237 (the ECO's goal) | 200 | not applicable | sign-off, frozen |
 | pins, pin order and outline against release 1.1 | unchanged | not applicable | 0 changes | sign-off, frozen |
-| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | 42 of 42 rows, +4.2 and -6.8 ps at worst | `make handoff-models` |
+| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | not written: run r27's hand-off failed (run r22's database: 42 of 42 rows, +4.2 and -6.8 ps) | `make handoff-models` |
 | four-phase calibration | at most 42,000 core cycles | 35,672 | 35,634 | bench run test=workload |
 | coverage | 90% of lines and branches | 99.0%, 98.6% | 98.9%, 98.6% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | 96.7%, 80.0% | sign-off |
@@ -119,7 +126,10 @@ Runs and their records are in `runs/`; run r17's is
 period options and the speed grade's clocks, is
 `runs/r18_testbench_clock_periods.rst`. The grade's passes are runs r19
 (trial at placement), r20 (first routed pass), r21 and r22 (closure), and
-r23 is the first clean-checkout build of all three releases.
+r23 is the first clean-checkout build of all three releases. Runs r24 to
+r26 are the closure passes of the sizing offset and the ECO's slew repair,
+r27 the second clean-checkout build, and r28 the pass that keeps the port
+drivers out of the recovery.
 
 ## Layout of the repository
 

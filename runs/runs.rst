@@ -304,3 +304,14 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router
      - 8,967, 8,979 and 9,003 (sign-off)
      - 54.2%, 54.2%, 54.3%
+   * - r28
+     - a59084d, from the clock-tree stage
+     - SIGNOFF PASS and hand-off PASS (42 model rows); port drivers kept out
+       of the recovery
+     - +21.7 (sign-off)
+     - 0
+     - +6.1 ps at FF in func and in shift
+     - 0
+     - 0 router; deck passed on the windows drawn
+     - 9,005 (sign-off), 9,198 with taps
+     - 54.3%

@@ -67,8 +67,11 @@ census by cause. What is open for the grade:
   model, because the sizing recovery had downsized that output's buffer
   (`runs/r27_release_attempt.rst`). `signoff run --release` passed for
   releases 1.0 and 1.1 in the same clone. Commit a59084d keeps the port
-  drivers out of the recovery; run r28 (below) is its pass, and the
-  clean-checkout run that declares release 1.2 is still to do.
+  drivers out of the recovery; its pass, run r28, ended SIGNOFF PASS
+  (setup +21.7 ps, hold +6.1 ps) and its hand-off passed with all 42 model
+  rows within the bounds (`runs/r28_grade_port_drivers.rst`). The
+  clean-checkout run of that commit, which declares release 1.2, is still
+  to do; the table below gives run r26's figures.
 - The clock-arrival step of the hold repair reaches its targets only in
   part: the SRAM clock pins land 2 to 76 ps after the 35 ps lead that they
   are hung for, and the flow, with both corners loaded, sees core_clk to

@@ -9,7 +9,7 @@ an ECO, was reviewed in the same way and gave E1 to E4. The plan of release
 hold, scan, SLVT and throughput budgets were recomputed at 909 and 1,818 ps
 and hold, and G3 came from the sign-off command's power rules. Every finding
 below has been fixed in the specification. G1 and G2 were judged on the
-grade's final database in run r22.
+grade's final database in run r29, the build that declared release 1.2.
 Bench runs are named by their ``test=`` plusarg, model tests by their names in
 ``model/test_lbc_model.py``.
 
@@ -250,11 +250,11 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        outline nor the utilization band is relaxed. A miss is listed.
      - the floorplan and scan check and ``make measure`` on the grade's
        placed and final databases, and the [frozen] outline check of the
-       grade's sign-off. Run r26: 54.3%, 14,819 um2, 48 um2 under the
+       grade's sign-off. Run r29: 54.3%, 14,821 um2, 46 um2 under the
        bound, outline unchanged. The 5.79 um2 of upsizing are offset by
-       9.84 um2 recovered off the critical cones; release 1.x's 127
-       buffers (9.26 um2) and 3,812 hold buffers against 3,644 make the
-       24 um2 that the grade adds over release 1.1 (specification,
+       8.94 um2 recovered off the critical cones; release 1.x's 127
+       buffers (9.26 um2) and 3,827 hold buffers against 3,644 make the
+       26 um2 that the grade adds over release 1.1 (specification,
        section Implementation).
    * - G2
      - 2.75% x 1.10 = 3.03% on VSS if the standard cells caused the whole
@@ -265,7 +265,7 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        SLVT is kept to the cones that fail setup, and power and IR come from
        the workload at the grade's periods.
      - the power and IR checks of the grade's sign-off on the workload at
-       909, 1,818 and 4,000 ps. Run r26: 123.6 mW at TT, 1.89% on VDD and
+       909, 1,818 and 4,000 ps. Run r29: 123.6 mW at TT, 1.89% on VDD and
        2.39% on VSS at g_tap[1], against 2.68% and 2.75% for release 1.1;
        SLVT 2.5% of the cells.
    * - G3

@@ -726,10 +726,8 @@ rx_fclk 1,818 ps and hclk 4,000 ps. Its die, pins, pin layers and pin order
 are release 1.1's (the grade's sign-off compares them with release 1.1's
 final database and finds no change), so its LEF takes release 1.1's place.
 Its port budgets are given in the interface specification, section 1,100
-MHz speed grade. The grade is signed off (runs r26 and r27) but not yet
-released, and its views below are run r22's: run r27's hand-off of the
-later database failed its own check on the coef_rx_valid model (section
-Implementation of the specification).
+MHz speed grade. Release 1.2 is commit 214478f, and its views below are
+those of run r29, the clean-checkout build that declared it.
 
 ``make signoff`` writes its views into ``build/monsoon_lbc_1100/handoff/``,
 with the same names and the same kinds as release 1.1's (section Hand-off
@@ -740,16 +738,16 @@ resolved; its shift SDC is release 1.x's.
 .. list-table::
    :header-rows: 1
 
-   * - Item, run r22 (the views' database)
+   * - Item, run r29 (the views' database)
      - Value
    * - core_clk insertion from the corner pin, SS
-     - 331.0 ps, at a capture regfile's read clock
+     - 326.7 ps, at a capture regfile's read clock
    * - tx_fclk insertion through the divider, SS
-     - 389.5 ps, at the tx_fclk port's falling edge
+     - 389.9 ps, at the tx_fclk port's falling edge
    * - pattern lane spread, the 33 pins of a lane
-     - 26.6 (XI), 29.7 (XQ), 36.1 (YI), 37.3 ps (YQ), within 40 ps
+     - 26.7 (XI), 29.9 (XQ), 36.2 (YI), 37.5 ps (YQ), within 40 ps
    * - capture sampling offsets
-     - 7.2 (XI), 11.9 (XQ), 9.3 (YI), 9.2 ps (YQ) in a lane, 16.7 ps over
+     - 6.5 (XI), 11.8 (XQ), 9.2 (YI), 9.1 ps (YQ) in a lane, 16.2 ps over
        all
    * - Liberty arc sets
      - 1,142 in func and 756 in shift, at SS, TT and FF, 454 pins each

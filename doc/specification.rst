@@ -1416,11 +1416,11 @@ Release 1.2
 Release 1.2 is the 1,100 MHz speed grade: a second implementation of
 release 1.1's function for a DSP that runs its core at 1.1 GHz, and a
 drop-in for release 1.1 with the same outline, pins and pin order. Its
-sign-off configuration and level name is ``monsoon_lbc_1100``. The grade is
-built, closed and signed off (section Implementation, runs r19 to r22) but
-not yet released: the first clean-checkout build of all three releases
-(run r23) rebuilt the grade exactly but ran out of memory in its sign-off
-step, so the build that declares it is still to run. Releases 1.0 and 1.1 stay as released, and
+sign-off configuration and level name is ``monsoon_lbc_1100``. Release
+1.2 is commit 214478f: run r29, a clean-checkout ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` of that commit, built all three
+releases, and all three sign-offs and ``signoff run --release`` passed
+(section Implementation). Releases 1.0 and 1.1 stay as released, and
 their files are not changed by the grade.
 
 Clocks
@@ -1734,9 +1734,9 @@ released script. The ECO stage is the grade's own.
   corners loaded the flow reads them up to 110 ps short against the
   forwarded clock, and the recovery lets paths fall to the session's worst
   slack. The stage reports the upsizing, the buffers and the recovered
-  area apart (``cts_sizing_offset.txt``): 5.79 um2 upsized and 9.84 um2
-  recovered; with the 127 buffers (9.26 um2) the setup repairs still add
-  5.21 um2 at the tree. Without the slew guard (run r24) global routing
+  area apart (``cts_sizing_offset.txt``): in run r29, 5.79 um2 upsized and
+  8.94 um2 recovered; with the 127 buffers (9.26 um2) the setup repairs
+  still add 6.11 um2 at the tree. Without the slew guard (run r24) global routing
   found 101 slew misses, and their repair gave back more area than the
   recovery had saved.
 * The ECO stage repairs slews on the extracted parasitics with a 10%
@@ -1773,14 +1773,26 @@ its targets only in part, and this is listed as a weakness:
   at FF, down to -94.2 ps, where the fast corner alone sees 10, down to
   -16.4 ps: the divided clock gets the slow corner's latency up to its
   divider. At SS the same crossing fails 109 endpoints by up to 38.9 ps,
-  since the tx_fclk tree arrives after core_clk's. How many of the 374
-  buffers on that crossing answer only the two-corner error was not
-  measured.
+  since the tx_fclk tree arrives after core_clk's.
 
-Run r26's final database (commit 0e32906's flow), signed off with
-``SIGNOFF PASS``: setup +21.1 ps at SS, hold +6.4 ps at FF in func and in
-shift, IR drop 1.89% on VDD and 2.39% on VSS, 123.6 mW at TT on the
-workload at the grade's clocks, utilization 54.3% (14,819 um2, 16 um2
-below run r22's), 3,812 hold buffers against run r22's 3,913 and release
-1.1's 3,644, SLVT 2.5%. Run r27 rebuilt it byte for byte from a clean
-checkout, and its own checks passed there; its hand-off did not (above).
+``make grade-hold-census CENSUS_REPAIR=1`` also repairs hold again from
+the clock-tree database with its hold buffers removed, with the flow's
+cells, once with each corner setting, and counts the buffers (run r29's
+record, on the declared database). With both corners loaded it inserts
+3,326 buffers, the flow's own count within one, 371 of them at
+pattern-lane D pins; with the fast corner alone 2,229, 19 there, and no
+chain longer than five. So about 350 buffers answer only the two-corner
+error at the pattern lanes. The rest of the difference of 1,097 is not
+split: the repair with the fast corner alone does not see setup at SS, and
+whether its buffers keep setup was not checked. This is listed as open: hold is
+repaired in the specified order, but not all of its delay cells answer a
+miss that sign-off sees.
+
+Run r29's final database (commit 214478f, a clean-checkout build), signed
+off with ``SIGNOFF PASS`` and passed ``signoff run --release``: setup
++21.7 ps at SS, hold +6.1 ps at FF in func and in shift, IR drop 1.89% on
+VDD and 2.39% on VSS, 123.6 mW at TT on the workload at the grade's clocks,
+utilization 54.3% (14,821 um2, 46 um2 under the 54.5% bound), 3,827 hold
+buffers against release 1.1's 3,644, SLVT 2.5%. Every own check passed on
+it, and its hand-off wrote and read back 13 views, with the 42 model rows
+within +4.2 and -6.8 ps. Run r28 had built the same database.

@@ -108,10 +108,12 @@ grade-trial: $(TRIAL_DB)
 # answer, by clock pair, with the fast corner alone and with both corners
 CENSUS_DB ?= $(GRADE_OUT)/4_cts.odb
 CENSUS_TAG ?= cts
+# CENSUS_REPAIR=1 then repairs hold again in each session and counts the buffers
+CENSUS_REPAIR ?= 0
 .PHONY: grade-hold-census
 grade-hold-census: $(CENSUS_DB)
 	@mkdir -p $(GRADE_OUT)/logs $(GRADE_OUT)/reports; pids=; for corners in fast both; do \
-	  TRIAL_DB=$(CENSUS_DB) CENSUS_CORNERS=$$corners \
+	  TRIAL_DB=$(CENSUS_DB) CENSUS_CORNERS=$$corners CENSUS_REPAIR=$(CENSUS_REPAIR) \
 	    TRIAL_REPORT=$(GRADE_OUT)/reports/hold_census_$(CENSUS_TAG)_$$corners.txt \
 	    $(GRADE_ENV) FLOW_THREADS=4 openroad -no_init -threads 4 -exit $(GRADE_FLOW)/hold_census.tcl \
 	    > $(GRADE_OUT)/logs/hold_census_$(CENSUS_TAG)_$$corners.log 2>&1 & pids="$$pids $$!"; \

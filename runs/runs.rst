@@ -315,3 +315,14 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router; deck passed on the windows drawn
      - 9,005 (sign-off), 9,198 with taps
      - 54.3%
+   * - r29
+     - 214478f, clean checkout, make signoff of releases 1.0, 1.1 and 1.2
+     - three SIGNOFF PASS and three --release passes, own checks and both
+       hand-offs pass; release 1.2 declared
+     - +21.7 (grade, sign-off)
+     - 0
+     - +6.1 ps at FF in func and in shift (grade)
+     - 0
+     - 0 router
+     - 8,967, 8,979 and 9,005 (sign-off)
+     - 54.2%, 54.2%, 54.3%

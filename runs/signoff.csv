@@ -14,19 +14,19 @@ monsoon_lbc,synth_cells,61342
 monsoon_lbc,timed_endpoints,39250
 monsoon_lbc,wire_length_um,356362
 monsoon_lbc_1100,bench_calibration_cycles,35634
-monsoon_lbc_1100,cell_area_um2,9003.11
+monsoon_lbc_1100,cell_area_um2,9004.55
 monsoon_lbc_1100,core_area_um2,27278.8
 monsoon_lbc_1100,die_area_um2,28755
 monsoon_lbc_1100,excepted_endpoints,5015
 monsoon_lbc_1100,exceptions,21
-monsoon_lbc_1100,hold_slack_ns,0.00643
+monsoon_lbc_1100,hold_slack_ns,0.006088
 monsoon_lbc_1100,max_delays_ns,0.909
 monsoon_lbc_1100,period_ns,0.909
 monsoon_lbc_1100,power_mw,123.633
-monsoon_lbc_1100,setup_slack_ns,0.021131
+monsoon_lbc_1100,setup_slack_ns,0.021664
 monsoon_lbc_1100,synth_cells,61534
 monsoon_lbc_1100,timed_endpoints,39258
-monsoon_lbc_1100,wire_length_um,361876
+monsoon_lbc_1100,wire_length_um,361880
 monsoon_lbc_eco,bench_calibration_cycles,35672
 monsoon_lbc_eco,cell_area_um2,8978.98
 monsoon_lbc_eco,core_area_um2,27278.8

@@ -38,47 +38,94 @@ foreach inst [$block getInsts] {
 if {![llength $buffers]} {
   error "$::env(TRIAL_DB) has no hold buffers"
 }
-set leads [dict create]
-foreach buffer $buffers {
-  set net [[$buffer findITerm Y] getNet]
-  set class ""
-  for {set depth 0} {$depth < 100 && $class eq ""} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match hold* [$inst getName]]} {
-        set next $inst
-        continue
+# the first pin past each chain of hold buffers, by kind
+proc hold_leads {block buffers} {
+  set leads [dict create]
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set class ""
+    for {set depth 0} {$depth < 100 && $class eq ""} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match hold* [$inst getName]]} {
+          set next $inst
+          continue
+        }
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+          set class "SRAM input pin"
+        } elseif {$pin eq "SI"} {
+          set class "scan flop SI"
+        } elseif {$pin eq "D"} {
+          set class [expr {[string match *pattern_lane* [$inst getName]] ? "pattern lane flop D" : "flop D"}]
+        } else {
+          set class "logic gate input"
+        }
+        break
       }
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {[$master isBlock]} {
-        set class "SRAM input pin"
-      } elseif {$pin eq "SI"} {
-        set class "scan flop SI"
-      } elseif {$pin eq "D"} {
-        set class [expr {[string match *pattern_lane* [$inst getName]] ? "pattern lane flop D" : "flop D"}]
-      } else {
-        set class "logic gate input"
+      if {$class eq ""} {
+        if {[llength [$net getBTerms]]} {
+          set class "output port"
+        } elseif {$next eq ""} {
+          set class "no load"
+        } else {
+          set net [[$next findITerm Y] getNet]
+        }
       }
-      break
     }
     if {$class eq ""} {
-      if {[llength [$net getBTerms]]} {
-        set class "output port"
-      } elseif {$next eq ""} {
-        set class "no load"
-      } else {
-        set net [[$next findITerm Y] getNet]
+      error "[$buffer getName]: no end after 100 hold buffers"
+    }
+    dict incr leads $class
+  }
+  return $leads
+}
+set leads [hold_leads $block $buffers]
+
+# chain lengths: each chain counted from its first buffer (one whose input
+# no hold buffer drives), with every hold buffer below it
+proc hold_chains {buffers} {
+  set lengths [dict create]
+  foreach buffer $buffers {
+    set first 1
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+        set first 0
       }
     }
+    if {!$first} continue
+    set count 0
+    set front [list $buffer]
+    while {[llength $front]} {
+      set next {}
+      foreach inst $front {
+        incr count
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$iterm isInputSignal] && [string match hold* [[$iterm getInst] getName]]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+      set front $next
+    }
+    dict incr lengths $count
   }
-  if {$class eq ""} {
-    error "[$buffer getName]: no end after 100 hold buffers"
-  }
-  dict incr leads $class
+  return $lengths
 }
+proc chain_lines {lengths} {
+  set lines {}
+  set chains 0
+  foreach length [lsort -integer [dict keys $lengths]] {
+    set count [dict get $lengths $length]
+    incr chains $count
+    lappend lines [format "  %2d buffers: %5d chains, %5d buffers" $length $count [expr {$length * $count}]]
+  }
+  return [linsert $lines 0 "$chains chains, by length"]
+}
+set chains [hold_chains $buffers]
 
 set ::clock_tree_built 1
 read_constraints $sdc(func)
@@ -159,6 +206,7 @@ puts $handle "[llength $buffers] hold buffers, by the first pin past their chain
 foreach class [lsort [dict keys $leads]] {
   puts $handle [format "  %-24s %6d" $class [dict get $leads $class]]
 }
+puts $handle [join [chain_lines $chains] "\n"]
 puts $handle ""
 puts $handle "endpoints within the 10 ps hold margin with the hold buffers removed (ps)"
 puts $handle [format "  %-24s %9s %8s %8s %10s  %s" "launch -> capture" endpoints failing worst "TNS" "worst endpoint"]
@@ -172,6 +220,36 @@ puts $handle [format "  %-24s %9s %8s %10s" kind failing worst TNS]
 foreach kind [lsort [dict keys $kinds]] {
   lassign [dict get $kinds $kind] count worst total
   puts $handle [format "  %-24s %9d %8.1f %10.1f" $kind $count $worst $total]
+}
+
+# With CENSUS_REPAIR=1, hold is then repaired again as the flow does (10 ps
+# margin, scan_en free) in this session's corners, and the new buffers are
+# counted by where they lead. Set against the other corner setting, this
+# gives the buffers that only the two-corner latency error costs. The repair
+# takes the flow's cells (set_dont_use), as the flow's does.
+if {[info exists ::env(CENSUS_REPAIR)] && $::env(CENSUS_REPAIR) eq "1"} {
+  # the flow's cell list: without it the repair takes the HB4xp67 delay
+  # cells that the flow bars, and the counts do not compare with the flow's
+  set_dont_use $dont_use
+  repair_hold_with_shift 10
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend repaired $inst
+    }
+  }
+  set again [hold_leads $block $repaired]
+  puts $handle ""
+  puts $handle "[llength $repaired] hold buffers from a repair in this session (10 ps margin), by the first pin past their chain"
+  foreach class [lsort [dict keys $again]] {
+    puts $handle [format "  %-24s %6d" $class [dict get $again $class]]
+  }
+  puts $handle [join [chain_lines [hold_chains $repaired]] "\n"]
+  set options [list -path_delay min -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
+  if {$::env(CENSUS_CORNERS) eq "both"} {
+    lappend options -corner fast
+  }
+  puts $handle "endpoints failing hold at FF after that repair: [llength [find_timing_paths {*}$options]]"
 }
 close $handle
 puts "hold census written to $::env(TRIAL_REPORT)"

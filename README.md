@@ -42,42 +42,47 @@ every recorded figure with `runs/signoff.csv`, passed for both (see the run
 record). The lock check compared `signoff/monsoon_lbc.limits.toml` with the
 locked limits and passed. `signoff/pending` is empty.
 
-Release 1.2, the 1,100 MHz speed grade, is built, closed and signed off
-but not yet declared. It is a drop-in for release 1.1 with core_clk at
-909 ps, tx_fclk and rx_fclk at 1,818 ps and hclk at 4,000 ps, synthesized
-from release 1.1's RTL and laid out anew on release 1.1's outline, pins and
-macro placement (specification, section Release 1.2). Run r26 built it
-with `make grade-final THREADS=8` from commit 0e32906, and its sign-off
-ended
+Release 1.2, the 1,100 MHz speed grade, is commit 214478f. It is a
+drop-in for release 1.1 with core_clk at 909 ps, tx_fclk and rx_fclk at
+1,818 ps and hclk at 4,000 ps, synthesized from release 1.1's RTL and laid
+out anew on release 1.1's outline, pins and macro placement
+(specification, section Release 1.2). Run r29, one uninterrupted `make
+signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean clone of commit
+214478f into an empty build folder, with the locked limits beside the
+clone, rebuilt all three releases, passed every own check and both
+hand-offs on their final databases, and exited 0 after 2 hours 10
+minutes. Its three sign-offs ended
 
-    SIGNOFF PASS monsoon_lbc_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS monsoon_lbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS monsoon_lbc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS monsoon_lbc_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-(`runs/r26_grade_eco_slews.rst`). Its flow offsets the setup repair's
-upsizing by downsizing off the critical cones (5.79 um2 upsized, 9.84 um2
-recovered), repairs hold first by clock arrival and then by delay cells,
-and repairs slews on extracted parasitics in its ECO stage. The
-specification, section Implementation, gives the figures and the hold
-census by cause. What is open for the grade:
+and `signoff run --release` in the same clone passed for all three
+(`runs/r29_release_1_2.rst`). Releases 1.0 and 1.1 rebuilt to their
+recorded figures. The grade's flow offsets the setup repair's upsizing by
+downsizing off the critical cones (5.79 um2 upsized, 8.94 um2 recovered),
+keeps its port drivers as the setup repairs leave them, repairs hold first
+by clock arrival and then by delay cells, and repairs slews on extracted
+parasitics in its ECO stage. The specification, section Implementation,
+gives the figures and the hold census by cause. What is open for the
+grade:
 
-- Release 1.2 is not declared. Run r27, the clean-checkout `make signoff
-  SIGNOFF_FLAGS=--record THREADS=8` of commit 0e32906, rebuilt all three
-  releases, and all three sign-offs ended SIGNOFF PASS, every own check
-  passed on the three final databases, and release 1.1's hand-off passed;
-  but the grade's hand-off failed its own check on the coef_rx_valid
-  model, because the sizing recovery had downsized that output's buffer
-  (`runs/r27_release_attempt.rst`). `signoff run --release` passed for
-  releases 1.0 and 1.1 in the same clone. Commit a59084d keeps the port
-  drivers out of the recovery; its pass, run r28, ended SIGNOFF PASS
-  (setup +21.7 ps, hold +6.1 ps) and its hand-off passed with all 42 model
-  rows within the bounds (`runs/r28_grade_port_drivers.rst`). The
-  clean-checkout run of that commit, which declares release 1.2, is still
-  to do; the table below gives run r26's figures.
-- The clock-arrival step of the hold repair reaches its targets only in
-  part: the SRAM clock pins land 2 to 76 ps after the 35 ps lead that they
-  are hung for, and the flow, with both corners loaded, sees core_clk to
-  tx_fclk hold misses at FF that sign-off does not (run r24's census).
+- The hold repair is not wholly at its cause. The clock-arrival step
+  reaches its targets only in part: the SRAM clock pins land 2 to 76 ps
+  after the 35 ps lead that they are hung for. And the flow repairs hold
+  with both corners loaded, which gives the divided tx_fclk the slow
+  corner's latency at FF too: repaired again from the clock-tree database
+  with the flow's cells, hold takes 3,326 buffers with both corners (the
+  flow's own count is 3,327) and 2,229 with the fast corner alone, as
+  sign-off reads it. About 350 of the difference sit at the pattern lanes,
+  where that error puts the misses; how much of the rest a repair that
+  also keeps setup at SS would need was not measured (run r29's record).
+  A change of the hold repair needs a new clean-checkout build to declare.
+- What releases 1.0 and 1.1 leave out (specification, sections Release 1.0
+  and Release 1.1) holds for the grade too, and the known weaknesses in the
+  run records stand.
 
-![The speed grade's final database, run r26](doc/images/monsoon_lbc_1100.png)
+![The speed grade's final database, run r29](doc/images/monsoon_lbc_1100.png)
 
 The picture is the grade's final database drawn as release 1.1's above; the
 routed view is `doc/images/monsoon_lbc_1100_routed.png`.
@@ -92,33 +97,33 @@ Release 1.1's figures come from run r17 on its final database (recorded in
 `runs/signoff.csv`). Run r16 of commit 2fcdcae, which has the same code,
 gave the same figures and the same final databases. Release 1.0's figures
 are in `runs/`, run r13, and r16 and r17 rebuilt them unchanged. Release
-1.2's figures come from run r26 on the grade's final database of commit
-0e32906, which run r27 rebuilt byte for byte from a clean checkout; its
+1.2's figures come from run r29 on the grade's final database of commit
+214478f, built from a clean checkout (run r28 built the same database); its
 limits are release 1.x's with the periods at 909 and 1,818 ps. The SRAM views are
 typical-only, so every timing figure that includes an SRAM is an estimate.
 
-| Target | Limit | Release 1.1 (r17) | Release 1.2 (r26; r27 rebuilt the same database) | Source |
+| Target | Limit | Release 1.1 (r17) | Release 1.2 (r29) | Source |
 |---|---|---|---|---|
-| setup in func at SS | 0 ps | +48.4 ps at 1,000 ps | +21.1 ps at 909 ps | sign-off |
-| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | +6.4, +14.9, +21.7 ps | sign-off |
+| setup in func at SS | 0 ps | +48.4 ps at 1,000 ps | +21.7 ps at 909 ps | sign-off |
+| hold in func at FF, TT, SS | 0 ps | +6.6, +16.4, +26.7 ps | +6.1, +15.0, +19.0 ps | sign-off |
 | setup in shift at SS | 0 ps | +4.72 ns | +4.67 ns | sign-off |
-| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | +6.4, +14.9, +24.9 ps | sign-off |
-| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | 327.0 ps | `make measure` |
-| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | 64.8 ps (registers alone 52.0 ps) | `make measure` |
-| tx_fclk insertion through the divider | 420 ps | 400.8 ps | 390.1 ps | `make measure` |
+| hold in shift at FF, TT, SS | 0 ps | +9.3, +16.4, +27.5 ps | +6.1, +15.0, +19.4 ps | sign-off |
+| core_clk insertion from the corner pin | 350 ps at SS | 321.8 ps | 326.7 ps | `make measure` |
+| core_clk skew, registers and SRAM clock pins | 80 ps at SS | 49.4 ps (registers alone 41.7 ps) | 64.7 ps (registers alone 52.4 ps) | `make measure` |
+| tx_fclk insertion through the divider | 420 ps | 400.8 ps | 389.9 ps | `make measure` |
 | the 33 pins of one pattern lane | within 40 ps | 36.0 ps (YI) | 37.5 ps (YQ) | `make measure` |
-| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | 11.9 ps (XQ), 16.3 ps | `make measure` |
+| capture sampling offset | 20 ps in a lane, 60 ps over all | 13.4 ps (XI), 17.1 ps | 11.8 ps (XQ), 16.2 ps | `make measure` |
 | SLVT share of standard cells | at most 35% | 2.3% | 2.5%, by unit in the run record | `make measure` |
-| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | 54.3% (14,819 um2) | `make measure` |
+| utilization (cells, taps and macros over the core) | 54.0 to 54.5% | 54.2% | 54.3% (14,821 um2) | `make measure` |
 | outline | 1.5 tall to 1 wide, west edge long | 138.672 x 207.36 um (1.495), 28,755 um2 against at most 28,900 | the same, frozen against release 1.1 | floorplan check, sign-off |
 | static IR drop, 2 mW per SRAM | 3% per rail | 2.68% VDD, 2.75% VSS | 1.89% VDD, 2.39% VSS | sign-off |
 | DRC | no class beyond a stock block's | 0 markers in the windows judged | 0 markers in the windows judged | sign-off |
-| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | 0 of 66,146 signal nets open, 0 shorts | sign-off |
+| routing and LVS | clean | 0 of 65,638 signal nets open, 0 shorts | 0 of 66,160 signal nets open, 0 shorts | sign-off |
 | scan chains | 8, balanced, none over 1,107 | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | 8 of 1,107 flops, 3 lockup latches, all 8 shift in order | `make scan-shift` |
 | ECO: cells added, removed, resized, moved | 122, 0, 0, 0 (the ECO's goals) | 113, 0, 0, 0 | not applicable | sign-off, frozen |
 | ECO: nets rerouted | 237 (the ECO's goal) | 200 | not applicable | sign-off, frozen |
 | pins, pin order and outline against release 1.1 | unchanged | not applicable | 0 changes | sign-off, frozen |
-| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | not written: run r27's hand-off failed (run r22's database: 42 of 42 rows, +4.2 and -6.8 ps) | `make handoff-models` |
+| hand-off models against the netlist | 6 ps optimistic, 10 ps pessimistic (the project's bounds) | 42 of 42 rows, +5.0 and -7.2 ps at worst | 42 of 42 rows, +4.2 and -6.8 ps at worst | `make handoff-models` |
 | four-phase calibration | at most 42,000 core cycles | 35,672 | 35,634 | bench run test=workload |
 | coverage | 90% of lines and branches | 99.0%, 98.6% | 98.9%, 98.6% | sign-off |
 | mutants caught | 85% of all, 70% in control logic | 96.7%, 80.0% | 96.7%, 80.0% | sign-off |
@@ -131,8 +136,9 @@ period options and the speed grade's clocks, is
 (trial at placement), r20 (first routed pass), r21 and r22 (closure), and
 r23 is the first clean-checkout build of all three releases. Runs r24 to
 r26 are the closure passes of the sizing offset and the ECO's slew repair,
-r27 the second clean-checkout build, and r28 the pass that keeps the port
-drivers out of the recovery.
+r27 the second clean-checkout build, r28 the pass that keeps the port
+drivers out of the recovery, and r29 the clean-checkout build that
+declares release 1.2 (`runs/r29_release_1_2.rst`).
 
 ## Layout of the repository
 
@@ -227,8 +233,10 @@ read in place of release 1.x's setup, and its hand-off goes to
 signoff/monsoon_lbc_1100.toml`, whose [frozen] table reads release 1.1's
 final database. Stages of the grade alone: `make grade-synth`,
 `grade-floorplan`, `grade-place`, `grade-cts`, `grade-route`, `grade-final`,
-and `make grade-trial` and `grade-trial-congestion` for the placement
-trial.
+`make grade-trial` and `grade-trial-congestion` for the placement
+trial, and `make grade-hold-census` for the hold misses by cause on the
+clock-tree database (`CENSUS_REPAIR=1` also repairs hold again, once with
+the fast corner alone and once with both corners, and counts the buffers).
 
 `make handoff` writes into `build/monsoon_lbc/handoff/` (or `HANDOFF_OUT`) the GDS, the LEF, a
 Liberty model for each mode (func, shift) at SS, TT and FF, the netlist, the

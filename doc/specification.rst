@@ -1786,7 +1786,11 @@ error at the pattern lanes. The rest of the difference of 1,097 is not
 split: the repair with the fast corner alone does not see setup at SS, and
 whether its buffers keep setup was not checked. This is listed as open: hold is
 repaired in the specified order, but not all of its delay cells answer a
-miss that sign-off sees.
+miss that sign-off sees. A trial that repairs that crossing's hold in
+sessions with one corner loaded (run r30, judged at global route, not
+kept) left 2,339 hold buffers after the tree against 3,327; its
+utilization after the tree, before the one-corner sessions, was 53.9%,
+under the band's floor.
 
 Run r29's final database (commit 214478f, a clean-checkout build), signed
 off with ``SIGNOFF PASS`` and passed ``signoff run --release``: setup

@@ -326,3 +326,14 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - 0 router
      - 8,967, 8,979 and 9,005 (sign-off)
      - 54.2%, 54.2%, 54.3%
+   * - r30
+     - 226d7ce in a scratch clone, trial, not kept
+     - global route; hold of core_clk to tx_fclk repaired one corner at a
+       time: 2,339 hold buffers after the tree against 3,327
+     - -4.9 (global route)
+     - -4.9
+     - tx_fclk at SS -0.0 ps at global route (1 path)
+     - 0
+     - not run
+     - 9,071 after the tree, before the one-corner sessions
+     - 53.9% after the tree

@@ -77,7 +77,11 @@ grade:
   sign-off reads it. About 350 of the difference sit at the pattern lanes,
   where that error puts the misses; how much of the rest a repair that
   also keeps setup at SS would need was not measured (run r29's record).
-  A change of the hold repair needs a new clean-checkout build to declare.
+  Trial run r30 (scratch, judged at global route, not kept) repaired that
+  crossing's hold one corner at a time and left 2,339 hold buffers after
+  the tree against 3,327; the route and ECO stages would need the same
+  (`runs/r30_grade_hold_trial.rst`). A change of the hold repair needs a
+  new clean-checkout build to declare.
 - What releases 1.0 and 1.1 leave out (specification, sections Release 1.0
   and Release 1.1) holds for the grade too, and the known weaknesses in the
   run records stand.
@@ -137,8 +141,9 @@ period options and the speed grade's clocks, is
 r23 is the first clean-checkout build of all three releases. Runs r24 to
 r26 are the closure passes of the sizing offset and the ECO's slew repair,
 r27 the second clean-checkout build, r28 the pass that keeps the port
-drivers out of the recovery, and r29 the clean-checkout build that
-declares release 1.2 (`runs/r29_release_1_2.rst`).
+drivers out of the recovery, r29 the clean-checkout build that declares
+release 1.2 (`runs/r29_release_1_2.rst`), and r30 a trial of the hold
+repair one corner at a time.
 
 ## Layout of the repository
 

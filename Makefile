@@ -60,8 +60,8 @@ clean-flow:
 # continuous integration: function, model, placement, early sign-off, targets
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-.PHONY: ci model-test signoff-function signoff-function-eco signoff-function-1100 signoff-early
-ci: model-test signoff-function signoff-function-eco signoff-function-1100 place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck crossing-test crossing-test-bad signoff-early eco-taps-bad grade-check-floorplan grade-early
+.PHONY: ci model-test signoff-function signoff-function-1100 signoff-early
+ci: model-test signoff-function signoff-function-1100 place check-floorplan check-floorplan-bad prove-shift prove-shift-bad reset-xcheck reset-xcheck-bad crossing-test crossing-test-bad signoff-early grade-check-floorplan grade-early
 
 model-test:
 	python3 -m pytest -q model
@@ -69,13 +69,9 @@ model-test:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# release 1.1's RTL and testbench, from the patched copy
-signoff-function-eco: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/function_eco
-
-# the 1,100 MHz grade's bench list, on the same copy at the grade's clocks
+# the 1,100 MHz grade's bench list, at the grade's clocks
 GRADE_CONFIG := signoff/$(BLOCK)_1100.toml
-signoff-function-1100: eco-src
+signoff-function-1100:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/function_1100
 
 signoff-early: $(OUT)/3_place.odb
@@ -206,13 +202,11 @@ $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/6_final.lyt
 include $(wildcard mk/*.mk)
 
 # whole sign-off
-# Release 1.0, the ECO on it (release 1.1) and the speed grade (release 1.2)
-# are rebuilt as needed, the grade's flow beside release 1.0's and the ECO's.
-# The project's own checks run on the three final databases, the hand-off
-# views are written from release 1.1's and the grade's, and the sign-off
-# command judges releases 1.0 and 1.1 side by side and then the grade:
-# three sign-offs at once ran out of the machine's 48 GB (run r23). Each
-# step runs even when an earlier one fails, and the target fails if any did.
+# Both speed grades are rebuilt as needed, side by side. The project's own
+# checks run on both final databases, the hand-off views are written from
+# both, and the sign-off command judges both side by side: three sign-offs at
+# once ran out of the machine's 48 GB (run r23). Each step runs even when an
+# earlier one fails, and the target fails if any did.
 SIGNOFF_FLAGS ?=
 
 # own checks on final database folder $(1), with RTL list $(2), synthesized
@@ -228,12 +222,11 @@ define own_checks
 	$(MAKE) --no-print-directory reset-xcheck-final RESET_FINAL=$(1)/6_final.v RESET_XCHECK_OUT=build/reset_xcheck/$(4) || status=1
 endef
 
-.PHONY: signoff signoff-flows signoff-release-flows
-signoff-release-flows: final eco-final
+.PHONY: signoff signoff-flows
 
 # two flows at 8 threads each, on 15 cores
 signoff-flows:
-	@$(MAKE) --no-print-directory -j2 signoff-release-flows grade-final
+	@$(MAKE) --no-print-directory -j2 final grade-final
 
 # the grade's own checks and hand-off read its setup, which names its SDC
 GRADE_CHECKS_ENV = FLOW_SETUP=$(GRADE_FLOW)/setup.tcl
@@ -241,19 +234,17 @@ GRADE_CHECKS_ENV = FLOW_SETUP=$(GRADE_FLOW)/setup.tcl
 signoff: signoff-flows
 	@status=0; \
 	$(call own_checks,$(OUT),$(RTL_LIST),$(OUT)/1_synth.v,release); \
-	$(call own_checks,$(ECO_OUT),$(ECO_RTL_LIST),$(ECO_OUT)/ref/1_synth.v,eco); \
 	export $(GRADE_CHECKS_ENV); \
-	$(call own_checks,$(GRADE_OUT),$(ECO_RTL_LIST),$(GRADE_OUT)/1_synth.v,grade); \
+	$(call own_checks,$(GRADE_OUT),$(RTL_LIST),$(GRADE_OUT)/1_synth.v,grade); \
 	unset FLOW_SETUP; \
-	$(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(ECO_OUT)/6_final.odb HANDOFF_SPEF=$(ECO_OUT)/6_final.spef \
-	  HANDOFF_NETLIST=$(ECO_OUT)/6_final.v HANDOFF_GDS=$(ECO_OUT)/6_final.gds HANDOFF_OUT=$(ECO_OUT)/handoff || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(OUT)/6_final.odb HANDOFF_SPEF=$(OUT)/6_final.spef \
+	  HANDOFF_NETLIST=$(OUT)/6_final.v HANDOFF_GDS=$(OUT)/6_final.gds HANDOFF_OUT=$(OUT)/handoff || status=1; \
 	$(GRADE_CHECKS_ENV) $(MAKE) --no-print-directory handoff handoff-models HANDOFF_DB=$(GRADE_OUT)/6_final.odb \
 	  HANDOFF_SPEF=$(GRADE_OUT)/6_final.spef HANDOFF_NETLIST=$(GRADE_OUT)/6_final.v HANDOFF_GDS=$(GRADE_OUT)/6_final.gds \
 	  HANDOFF_OUT=$(GRADE_OUT)/handoff SDC_func=$(GRADE_SDC) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_release.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) -D build=$(ECO_OUT) -D release=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_eco.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_CONFIG) -D build=$(GRADE_OUT) -D release=$(OUT) $(SIGNOFF_FLAGS) > build/signoff_1100.log 2>&1 & grade=$$!; \
 	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	signoff run $(GRADE_CONFIG) -D build=$(GRADE_OUT) -D release=$(ECO_OUT) $(SIGNOFF_FLAGS) > build/signoff_1100.log 2>&1 || status=1; \
-	cat build/signoff_release.log build/signoff_eco.log build/signoff_1100.log; \
+	wait $$grade || status=1; \
+	cat build/signoff_release.log build/signoff_1100.log; \
 	exit $$status

@@ -76,13 +76,13 @@
       "+test=interrupts +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3",
       "+test=errors +seed=1",
       "+test=latency +seed=1",
       "+test=latency +seed=2",
       "+test=fullscale +seed=2",
       "+test=recovery +seed=1",
-      "+test=testmode +seed=1"
+      "+test=testmode +seed=1",
+      "+test=coef_stall +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,11 +1,9 @@
-# release 1.2, the 1,100 MHz speed grade
-# The grade is synthesized from release 1.1's RTL, the copy of rtl/ with eco/
-# applied (make eco-src), and laid out anew into build/monsoon_lbc_1100, on
-# the same flow library. Its setup, grid, clock-tree additions and ECO
-# stage are its own, in flow/monsoon_lbc_1100. Its stages run release 1.x's
-# scripts through released_stage.tcl, with the grade's setup and those files,
-# and its ECO stage is its own script. Release 1.x's
-# files and build folders are not touched.
+# the 1,100 MHz speed grade
+# The grade is synthesized from rtl/ and laid out anew into
+# build/monsoon_lbc_1100 on the 1,000 MHz outline, pins and macro placement.
+# Its stages run the 1,000 MHz scripts through released_stage.tcl with the
+# grade's setup, and its grid, clock-tree additions and ECO stage are its own,
+# in flow/monsoon_lbc_1100.
 GRADE := $(BLOCK)_1100
 GRADE_OUT ?= build/$(GRADE)
 GRADE_FLOW := flow/$(GRADE)
@@ -13,7 +11,7 @@ GRADE_STAMPS := $(GRADE_OUT)/stamps
 GRADE_SETUP := $(GRADE_FLOW)/setup.tcl flow/$(BLOCK)/setup.tcl
 GRADE_SDC := constraints/$(GRADE)_func.sdc
 GRADE_LIBRARY := $(LIBRARY) flow/lib/scan.tcl
-GRADE_ENV := FLOW_OUT=$(GRADE_OUT) RTL_LIST=$(ECO_RTL_LIST)
+GRADE_ENV := FLOW_OUT=$(GRADE_OUT) RTL_LIST=$(RTL_LIST)
 GRADE_RELEASED := $(GRADE_FLOW)/released_stage.tcl
 # a released script run for the grade
 grade_released = GRADE_STAGE_SCRIPT=$(1) $(GRADE_ENV)
@@ -28,8 +26,8 @@ grade-route: $(GRADE_OUT)/5_route.odb
 grade-final: $(GRADE_OUT)/6_final.odb $(GRADE_OUT)/6_final.v $(GRADE_OUT)/6_final.gds
 
 # Each stage's stamp hashes its inputs' content, as release 1.x's do.
-$(GRADE_STAMPS)/synth.hash: $(ECO_SRC)/applied FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(RTL_FILES) flow/synth.tcl $(GRADE_RELEASED) flow/lib/liberty.tcl $(GRADE_SETUP)
+$(GRADE_STAMPS)/synth.hash: FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl $(GRADE_RELEASED) flow/lib/liberty.tcl $(GRADE_SETUP)
 
 $(GRADE_STAMPS)/floorplan.hash: $(GRADE_OUT)/1_synth.v FORCE
 	@$(STAMP) $@ $< $(GRADE_OUT)/1_synth_scan_exempt.txt flow/$(BLOCK)/floorplan.tcl $(GRADE_RELEASED) $(GRADE_FLOW)/pdn.tcl \

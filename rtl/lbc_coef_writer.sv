@@ -7,6 +7,7 @@ module lbc_coef_writer (
   output logic                busy,
   output logic                done,
   output logic                timed_out,
+  output logic [1:0]          stalled,
   output logic [1:0]          tap_ce,
   output logic [1:0][5:0]     tap_addr,
   input  logic [1:0][27:0]    tap_rdata,
@@ -20,10 +21,12 @@ module lbc_coef_writer (
   logic [1:0]  channel_done;
   logic [1:0]  channel_stalled;
   logic        stall_limit;
+  logic [1:0]  stalled_limit;
 
   assign stall_limit = |channel_stalled;
   assign done = running && (&channel_done);
   assign timed_out = running && stall_limit;
+  assign stalled = stalled_limit;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -118,6 +121,11 @@ module lbc_coef_writer (
     assign stalled = coef_valid[channel] && !coef_ready[channel];
     assign stall_expired = {1'b0, stall_count} + 17'd1 >= {1'b0, timeout};
     assign channel_stalled[channel] = stalled && stall_expired;
+
+    // A channel's count has moved on by one in the cycle after its expiry,
+    // so there it has reached max(timeout, 1) exactly on the channels that
+    // timed out.
+    assign stalled_limit[channel] = stall_count != 16'd0 && stall_count >= timeout;
 
     always_ff @(posedge clk) begin
       if (rst || !stalled) begin

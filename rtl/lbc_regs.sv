@@ -17,6 +17,7 @@ module lbc_regs (
   input  logic [1:0]            req_phase,
   input  logic                  cancel_pending,
   input  logic [3:0]            outcome,
+  input  logic [1:0]            coef_stall,
   input  logic                  set_done,
   input  logic                  set_error,
   input  logic                  set_phase,
@@ -314,7 +315,7 @@ module lbc_regs (
   always_comb begin
     case (reg_index)
       4'd0: reg_data = 32'h4C424301;
-      4'd2: reg_data = {20'd0, outcome, 1'b0, cancel_pending, req_phase, phase_req, aligned, pattern_run, busy};
+      4'd2: reg_data = {18'd0, coef_stall, outcome, 1'b0, cancel_pending, req_phase, phase_req, aligned, pattern_run, busy};
       4'd3: reg_data = {29'd0, irq_status};
       4'd4: reg_data = {29'd0, irq_enable};
       4'd5: reg_data = {24'd0, capture_beat};

@@ -40,7 +40,9 @@ module lbc_sequencer (
   output logic        writer_start,
   output logic        writer_abort,
   input  logic        writer_done,
-  input  logic        writer_timeout
+  input  logic        writer_timeout,
+  input  logic [1:0]  writer_stalled,
+  output logic [1:0]  coef_stall
 );
 
   localparam logic [3:0] OUTCOME_OK = 4'd1;
@@ -120,6 +122,19 @@ module lbc_sequencer (
       writer_done_seen <= writer_done;
     end
   end
+
+  // Channels that stalled, for STATUS. The mask is loaded with the registered
+  // timeout, in the cycle in which OUTCOME takes COEF_TIMEOUT, and reads 0
+  // under any other outcome, so the field changes exactly when OUTCOME does.
+  logic [1:0] stall_mask;
+
+  always_ff @(posedge clk) begin
+    if (writer_timeout_seen) begin
+      stall_mask <= writer_stalled;
+    end
+  end
+
+  assign coef_stall = outcome == OUTCOME_COEF_TIMEOUT ? stall_mask : 2'b00;
 
   // end of a calibration
   logic       start_ok;

@@ -184,6 +184,7 @@ module monsoon_lbc #(
   logic [1:0]            req_phase;
   logic                  cancel_pending;
   logic [3:0]            outcome;
+  logic [1:0]            coef_stall;
   logic                  set_done;
   logic                  set_error;
   logic                  set_phase;
@@ -237,6 +238,7 @@ module monsoon_lbc #(
     .req_phase       (req_phase),
     .cancel_pending  (cancel_pending),
     .outcome         (outcome),
+    .coef_stall      (coef_stall),
     .set_done        (set_done),
     .set_error       (set_error),
     .set_phase       (set_phase),
@@ -299,6 +301,7 @@ module monsoon_lbc #(
   logic       writer_busy;
   logic       writer_done;
   logic       writer_timeout;
+  logic [1:0] writer_stalled;
 
   lbc_sequencer u_sequencer (
     .clk               (core_clk),
@@ -342,7 +345,9 @@ module monsoon_lbc #(
     .writer_start      (writer_start),
     .writer_abort      (writer_abort),
     .writer_done       (writer_done),
-    .writer_timeout    (writer_timeout)
+    .writer_timeout    (writer_timeout),
+    .writer_stalled    (writer_stalled),
+    .coef_stall        (coef_stall)
   );
 
   // Memory windows wait for every unit to drain, because the units may
@@ -552,6 +557,7 @@ module monsoon_lbc #(
     .busy       (writer_busy),
     .done       (writer_done),
     .timed_out  (writer_timeout),
+    .stalled    (writer_stalled),
     .tap_ce     (writer_tap_ce),
     .tap_addr   (writer_tap_addr),
     .tap_rdata  (tap_rdata),

@@ -4,14 +4,14 @@ patience = 4
 
 [vars]
 build = "build/monsoon_lbc_1100"
-release = "build/monsoon_lbc_eco"
+release = "build/monsoon_lbc"
 
 [files]
 synth = "$build/1_synth.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
-# a drop-in for release 1.1
+# a drop-in for the 1,000 MHz layout
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]

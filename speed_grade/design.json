@@ -1,30 +1,30 @@
 {
   "top": "monsoon_lbc",
   "files": [
-    "build/monsoon_lbc_eco/src/rtl/lbc_sync.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_reset_sync.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_clock_gate.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_clock_mux.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_clock_div2.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_sram_128x64.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_sram_256x32.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_sram_64x28.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_regfile_128x64.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_pattern_ctrl.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_pattern_lane.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_capture_ctrl.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_capture_lane.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_mac8.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_corr_feeder.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_corr_cluster.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_correlator.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_mac18x24.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_solver.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_coef_writer.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_sequencer.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_regs.sv",
-    "build/monsoon_lbc_eco/src/rtl/lbc_ahb_slave.sv",
-    "build/monsoon_lbc_eco/src/rtl/monsoon_lbc.sv"
+    "rtl/lbc_sync.sv",
+    "rtl/lbc_reset_sync.sv",
+    "rtl/lbc_clock_gate.sv",
+    "rtl/lbc_clock_mux.sv",
+    "rtl/lbc_clock_div2.sv",
+    "rtl/lbc_sram_128x64.sv",
+    "rtl/lbc_sram_256x32.sv",
+    "rtl/lbc_sram_64x28.sv",
+    "rtl/lbc_regfile_128x64.sv",
+    "rtl/lbc_pattern_ctrl.sv",
+    "rtl/lbc_pattern_lane.sv",
+    "rtl/lbc_capture_ctrl.sv",
+    "rtl/lbc_capture_lane.sv",
+    "rtl/lbc_mac8.sv",
+    "rtl/lbc_corr_feeder.sv",
+    "rtl/lbc_corr_cluster.sv",
+    "rtl/lbc_correlator.sv",
+    "rtl/lbc_mac18x24.sv",
+    "rtl/lbc_solver.sv",
+    "rtl/lbc_coef_writer.sv",
+    "rtl/lbc_sequencer.sv",
+    "rtl/lbc_regs.sv",
+    "rtl/lbc_ahb_slave.sv",
+    "rtl/monsoon_lbc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -64,8 +64,8 @@
   "bench": {
     "top": "monsoon_lbc_tb",
     "files": [
-      "build/monsoon_lbc_eco/src/tb/lbc_tb_pkg.sv",
-      "build/monsoon_lbc_eco/src/tb/monsoon_lbc_tb.sv"
+      "tb/lbc_tb_pkg.sv",
+      "tb/monsoon_lbc_tb.sv"
     ],
     "inc": [],
     "data": [],

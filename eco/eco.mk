@@ -1,3 +1,5 @@
+# These rules ran from mk/ up to commit 33c3999, where rtl/ was release
+# 1.0's. The Makefile no longer includes them.
 # release 1.1: the coefficient stall status as a functional ECO
 # The patches in eco/ are applied to a copy of rtl/ and tb/, so that rtl/ and
 # the flow keep building release 1.0. The copy is synthesized with the

@@ -17,7 +17,10 @@ crossing-test:
 	  "+test=crossing +seed=2 $(CROSSING_JITTER) $(call CROSSING_RANDOM,2)" \
 	  "+test=resets +seed=1 $(CROSSING_JITTER)" \
 	  "+test=resets +seed=2 $(CROSSING_JITTER) $(call CROSSING_RANDOM,2)" \
-	  "+test=resets +seed=3 $(CROSSING_JITTER) $(call CROSSING_RANDOM,3)"
+	  "+test=resets +seed=3 $(CROSSING_JITTER) $(call CROSSING_RANDOM,3)" \
+	  "+test=cancel_edge +seed=1 $(CROSSING_JITTER)" \
+	  "+test=cancel_edge +seed=4 $(CROSSING_JITTER)" \
+	  "+test=cancel_edge +seed=2 $(CROSSING_JITTER) +period_ns=0.909 +rx_period_ns=1.818 +hclk_period_ns=4.0"
 
 # The copy misses the minimum of 6 wait states by itself, so the target counts
 # the other failed checks. There must be some with the jitter and none without.

@@ -5,6 +5,7 @@ module lbc_capture_ctrl (
   input  logic       cap_req_buffer,
   input  logic [7:0] cap_req_beat,
   input  logic       cap_cancel_toggle,
+  input  logic       cap_cancel_tag,
   input  logic       core_in_reset,
   input  logic       align_toggle,
   output logic       cap_done_toggle,
@@ -33,6 +34,9 @@ module lbc_capture_ctrl (
   logic       align_event;
   logic       req_event;
   logic       cancel_event;
+  logic       cancel_taken;
+  logic       cancel_new;
+  logic       cancel_held;
 
   logic [7:0] count;
   logic [7:0] count_next;
@@ -66,6 +70,12 @@ module lbc_capture_ctrl (
   assign align_event = align_in != align_last;
   assign req_event = req_in != req_last && !pending && !window && !finishing;
   assign cancel_event = cancel_in != cancel_last;
+
+  // A cancel ends the request whose toggle value it carries, in whichever
+  // order the two toggles cross. The tag is held with the cancel toggle and
+  // read only on its event.
+  assign cancel_taken = cancel_event && cap_cancel_tag == req_last;
+  assign cancel_new = req_event && (cancel_held || cancel_event && cap_cancel_tag == req_in);
   assign count_next = align_event ? 8'd0 : count + 8'd1;
 
   // a window opens on the beat whose count equals the requested beat and
@@ -74,9 +84,9 @@ module lbc_capture_ctrl (
     window_next = window;
     if (rst || core_reset_seen) begin
       window_next = 1'b0;
-    end else if (pending && !cancel_event && count_next == start_beat) begin
+    end else if (pending && !cancel_taken && count_next == start_beat) begin
       window_next = 1'b1;
-    end else if (window && (cancel_event || !(&lane_valid) || index == 8'd255)) begin
+    end else if (window && (cancel_taken || !(&lane_valid) || index == 8'd255)) begin
       window_next = 1'b0;
     end
   end
@@ -111,6 +121,15 @@ module lbc_capture_ctrl (
     end
   end
 
+  // cancel that crossed ahead of its request
+  always_ff @(posedge clk) begin
+    if (rst || core_reset_seen || req_event) begin
+      cancel_held <= 1'b0;
+    end else if (cancel_event && cap_cancel_tag != req_last) begin
+      cancel_held <= 1'b1;
+    end
+  end
+
   // capture state
   always_ff @(posedge clk) begin
     if (rst || core_reset_seen) begin
@@ -122,16 +141,19 @@ module lbc_capture_ctrl (
     end else begin
       window <= window_next;
       finishing <= 1'b0;
-      if (req_event) begin
+      if (cancel_new) begin
+        finishing <= 1'b1;
+        status <= CANCELLED;
+      end else if (req_event) begin
         pending <= 1'b1;
-      end else if (pending && cancel_event) begin
+      end else if (pending && cancel_taken) begin
         pending <= 1'b0;
         finishing <= 1'b1;
         status <= CANCELLED;
       end else if (window_next && !window) begin
         pending <= 1'b0;
         index <= 8'd0;
-      end else if (window && cancel_event) begin
+      end else if (window && cancel_taken) begin
         finishing <= 1'b1;
         status <= CANCELLED;
       end else if (window && !(&lane_valid)) begin

@@ -25,6 +25,7 @@ module lbc_sequencer (
   output logic        cap_req_buffer,
   output logic [7:0]  cap_req_beat,
   output logic        cap_cancel_toggle,
+  output logic        cap_cancel_tag,
   input  logic        cap_done_toggle,
   input  logic [1:0]  cap_done_status,
   input  logic        align_ack_toggle,
@@ -260,16 +261,20 @@ module lbc_sequencer (
   assign writer_start = state == SOLVE && solver_done && !stop;
 
   // capture request and cancel
+  // The cancel carries the request toggle of the capture that it ends, so
+  // that the capture side can match the two in whichever order they cross.
   always_ff @(posedge clk) begin
     if (rst) begin
       cap_req_toggle <= 1'b0;
       cap_cancel_toggle <= 1'b0;
+      cap_cancel_tag <= 1'b0;
     end else begin
       if (state == BUFFER && !stop && {1'b0, correlated} + 4'd1 >= {2'b00, capture_phase}) begin
         cap_req_toggle <= !cap_req_toggle;
       end
       if (cancel) begin
         cap_cancel_toggle <= !cap_cancel_toggle;
+        cap_cancel_tag <= cap_req_toggle;
       end
     end
   end

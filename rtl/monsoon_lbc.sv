@@ -281,6 +281,7 @@ module monsoon_lbc #(
   logic       cap_req_buffer;
   logic [7:0] cap_req_beat;
   logic       cap_cancel_toggle;
+  logic       cap_cancel_tag;
   logic       cap_done_toggle;
   logic [1:0] cap_done_status;
   logic       align_toggle;
@@ -330,6 +331,7 @@ module monsoon_lbc #(
     .cap_req_buffer    (cap_req_buffer),
     .cap_req_beat      (cap_req_beat),
     .cap_cancel_toggle (cap_cancel_toggle),
+    .cap_cancel_tag    (cap_cancel_tag),
     .cap_done_toggle   (cap_done_toggle),
     .cap_done_status   (cap_done_status),
     .align_ack_toggle  (align_ack_toggle),
@@ -439,6 +441,7 @@ module monsoon_lbc #(
     .cap_req_buffer    (cap_req_buffer),
     .cap_req_beat      (cap_req_beat),
     .cap_cancel_toggle (cap_cancel_toggle),
+    .cap_cancel_tag    (cap_cancel_tag),
     .core_in_reset     (core_rst),
     .align_toggle      (align_toggle),
     .cap_done_toggle   (cap_done_toggle),

@@ -88,6 +88,11 @@ reason = "held with the capture request and taken on rx_fclk only after the requ
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_sequencer.cap_cancel_tag"]
+reason = "held with the cancel toggle and read on rx_fclk only on the cancel's event, after the toggle has passed u_capture_ctrl.u_toggle_sync"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_regs.ack_error", "u_regs.ack_rdata"]
 reason = "held with the acknowledge and taken on hclk only after the acknowledge toggle has passed u_ahb_slave.u_ack_sync"
 

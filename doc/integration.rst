@@ -324,23 +324,28 @@ After the resets are released, firmware brings the engine up as follows:
    until the correlation peak of the loop appears in the result windows, then
    set LAG_BASE so that the peak falls at lag MAIN_TAP and the lags before it
    hold the precursors. The value holds until the next ALIGN.
-6. For each calibration, write CTRL.START. On each phase interrupt, read
-   STATUS.REQ_PHASE, step the local oscillator to that phase, wait for it to
-   settle, clear IRQ_STATUS.PHASE and write CTRL.PHASE_ACK.
+6. For each calibration, set the local oscillator to phase 0, then write
+   CTRL.START. On each phase interrupt, read STATUS.REQ_PHASE, step the
+   local oscillator to that phase, wait for it to settle, clear
+   IRQ_STATUS.PHASE and write CTRL.PHASE_ACK.
 7. On the DONE or ERROR interrupt, read STATUS.OUTCOME and clear IRQ_STATUS.
 
 The phase weights are chosen for the LO phases that firmware steps. For
 steps of 90 degrees, a weight set that follows the cosine and sine of each
 phase gives every coupled I/Q pair the same gain and sign. ALIGN is needed
 again only after STOP, after ``rx_rst_n`` (which clears STATUS.ALIGNED) or
-after ``core_rst_n``. Every new alignment needs a new lag base.
+after ``core_rst_n``. After ``rx_rst_n``, firmware writes ALIGN no sooner
+than 8 ``rx_fclk`` cycles (16 ns) after the release. An ALIGN that reaches
+the core earlier restarts the pattern but can leave STATUS.ALIGNED at 0, and
+firmware then aligns again. Every new alignment needs a new lag base.
 
 A START is refused (outcome REFUSED) while STATUS.ALIGNED is 0 or while
 STATUS.CANCEL_PENDING is 1. After a calibration that ended in error,
 firmware waits for CANCEL_PENDING to clear before it starts again. The pending
 cancel clears when the capture side confirms it, or when ``rx_rst_n`` is
-asserted. The contents of the result, tap and capture windows are undefined
-after an error.
+asserted. After an error the result and tap windows are undefined, and a
+capture buffer holds every beat of its window sampled before the capture
+ended.
 
 A calibration takes about 38,000 ``core_clk`` cycles when firmware answers
 each phase request at once. Phase requests do not lengthen it while firmware
@@ -365,9 +370,10 @@ IRQ_STATUS that is enabled in IRQ_ENABLE is 1.
    * - PHASE
      - the block asks for the next LO phase
 
-The bits are cleared by writing 1 to them. ``irq`` follows the registers a
-few ``hclk`` cycles late, so the interrupt controller must be level-sensitive
-and the handler should read IRQ_STATUS again before it returns.
+The bits are cleared by writing 1 to them. ``irq`` follows the registers up
+to 4.25 ``hclk`` cycles late at the rated clocks (one ``core_clk`` and four
+``hclk`` cycles), so the interrupt controller must be level-sensitive and
+the handler should read IRQ_STATUS again before it returns.
 
 Coefficient port
 ----------------
@@ -382,8 +388,10 @@ cycles for ``ready``, or firmware aborts, both channels drop ``valid`` in the
 next cycle and the remaining taps are not sent. The receivers must therefore
 take every tap at its own address and must not assume that all 64 arrive. A
 receiver can be left with a mix of new and old taps after outcome
-COEF_TIMEOUT or ABORTED, and firmware must then either run a new calibration
-or restore the previous taps by its own means.
+COEF_TIMEOUT or ABORTED, after RX_RESET during the write, and after
+``core_rst_n`` during the write, when OUTCOME reads NONE. Firmware must then
+either run a new calibration or restore the previous taps by its own
+means.
 
 Pattern and capture ports
 -------------------------

@@ -99,7 +99,8 @@ Ports
      - in
      - 1
      - hclk
-     - AHB reset, active low, asserted and released synchronously to ``hclk``
+     - AHB reset, active low, must be asserted and released synchronously to
+       ``hclk``
    * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
      - in
      - 1, 16, 2, 1, 3, 32, 1
@@ -166,12 +167,18 @@ Resets
      - Seen elsewhere
    * - ``core_rst_n``
      - 64 ns (64 ``core_clk`` cycles, 16 ``hclk`` cycles, 32 ``rx_fclk`` cycles)
-     - every register and state of the core_clk and tx_fclk logic; the
-       pattern stops and ``tx_fclk`` stands still
+     - every register and state of the core_clk and tx_fclk logic. The
+       pattern stops and ``tx_fclk`` stands still at 1. After the release
+       ``tx_fclk`` first falls on the 11th or 12th ``core_clk`` edge and
+       first rises one ``core_clk`` cycle later.
      - AHB transfers to mapped addresses end with ERROR, no wait state, while
        the core is seen in reset, and a transfer waiting on the core ends with
-       ERROR. The capture logic cancels a pending capture and forgets its
-       alignment.
+       ERROR. The core leaves reset on the 4th or 5th ``core_clk`` edge after
+       the release, and the slave sees this on the 2nd or 3rd ``hclk`` edge
+       after that. A transfer whose address phase is on or before that edge
+       still ends with ERROR, which can happen up to 17 ns (4.25 ``hclk``
+       cycles) after the release. The capture logic cancels a pending capture
+       and forgets its alignment.
    * - ``rx_rst_n``
      - 64 ns (32 ``rx_fclk`` cycles)
      - the capture logic, its beat counter and alignment
@@ -186,19 +193,24 @@ Resets
 
 ``core_rst_n`` and ``rx_rst_n`` may assert asynchronously. Their release is
 synchronized inside the block, and the clocks must run during the minimum
-length. ``hresetn`` follows AMBA: the slave takes a transfer in the first
-cycle after its release. A reset shorter than its minimum length leaves the
-handshakes between clock domains in an undefined state.
+length. ``hresetn`` must be asserted synchronously to ``hclk``, which is
+narrower than AMBA, where HRESETn may assert asynchronously. Its release
+follows AMBA, and the slave takes a transfer in the first cycle after it. A
+reset shorter than its minimum length leaves the handshakes between clock
+domains in an undefined state.
+
+Where a delay is given as one of two clock edges, the later edge applies
+when a synchronizer takes the change one edge late.
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``core_rst_n`` is effective, ``coef_tx_valid`` and ``coef_rx_valid`` are 0,
-and so is every ``pat_*_valid`` once ``tx_fclk`` has run. At power-up
-``tx_fclk`` stands still during the reset, because ``core_rst_n`` holds its
-divider, so ``pat_*_valid`` and ``pat_*_data`` are unknown until the first
-``tx_fclk`` edges after the release of ``core_rst_n``, and 0 from then until a
-pattern starts. The receiver of the pattern port ignores them until
-``tx_fclk`` runs. While ``rx_rst_n`` is effective nothing is written to the
-capture buffers.
+and so are every ``pat_*_valid`` and ``pat_*_data`` once ``tx_fclk`` has
+run. At power-up ``tx_fclk`` stands still during the reset, because
+``core_rst_n`` holds its divider, so ``pat_*_valid`` and ``pat_*_data`` are
+unknown until the first ``tx_fclk`` edges after the release of
+``core_rst_n``, and 0 from then until a pattern starts. The receiver of the
+pattern port ignores them until ``tx_fclk`` runs. While ``rx_rst_n`` is
+effective nothing is written to the capture buffers.
 
 Capture port
 ------------
@@ -223,10 +235,11 @@ falling edge.
 
 While the pattern runs, ``pat_*_valid`` is 1 and the lanes send beats 0 to 255
 of their pattern RAMs, in order and repeating, all four lanes on the same
-beat. While the pattern is stopped, ``pat_*_valid`` and ``pat_*_data`` are 0.
+beat. Once ``tx_fclk`` has run, ``pat_*_data`` is 0 whenever ``pat_*_valid``
+is 0, which covers a stopped pattern, a restart and the core reset.
 CTRL.ALIGN starts the pattern, or restarts it, at beat 0 within 64 core
-cycles. During a restart valid may drop for some beats. CTRL.STOP stops it at
-a beat boundary.
+cycles. During a restart valid may drop for some beats. CTRL.STOP stops it
+at the next beat boundary, before the write's data phase ends.
 
 Coefficient port
 ----------------
@@ -234,7 +247,8 @@ Coefficient port
 Each channel transfers one tap in every ``core_clk`` cycle in which ``valid``
 and ``ready`` are both 1. Once ``valid`` is 1, address and data are held until
 the transfer. After a successful solve, each channel sends its 64 taps in
-ascending address order. Address ``16*L + i`` is tap ``i`` of lane ``L``. Data
+ascending address order. The two channels are independent, and neither
+waits for the other. Address ``16*L + i`` is tap ``i`` of lane ``L``. Data
 is a signed 28-bit tap with 24 fraction bits (Q4.24), so 1.0 is 0x1000000.
 
 If ``valid`` stays 1 with ``ready`` 0 for max(COEF_TIMEOUT, 1) consecutive
@@ -261,7 +275,8 @@ when:
 
 Any other transfer is passed to the core clock domain, and the slave holds
 ``hreadyout`` low until the core answers. Wait states depend on the clock
-ratio and are at least 6 ``hclk`` cycles. The core answers with ERROR when:
+ratio. There are at least 6, and at most 9 at the rated clocks. The core
+answers with ERROR when:
 
 - the access writes a read-only register or window,
 - a memory window is accessed while STATUS.BUSY is 1,
@@ -393,14 +408,18 @@ Registers
      - [17:0] signed weight, reads sign-extended to 32 bits
 
 Unlisted bits read 0 and ignore writes. Offsets 0x2C and 0x30 to 0xFF and
-0x180 to 0xFFF are unmapped.
+0x180 to 0xFFF are unmapped. A STATUS read takes every field in the same
+core cycle.
 
 Writing 1 to a CTRL bit issues its command. Bits written 0 do nothing. When
 several bits are 1 in one write, ABORT is taken first, then STOP, ALIGN,
 START and PHASE_ACK.
 
-``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. It follows the
-registers after a delay of a few ``hclk`` cycles.
+``irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1. A change of
+either register reaches ``irq`` on the 3rd or 4th ``hclk`` edge after the
+next ``core_clk`` edge, within 4.25 ``hclk`` cycles at the rated clocks. A
+write of 1 to an IRQ_STATUS bit in the core cycle in which the block sets
+that bit leaves it set.
 
 Outcome codes
 ~~~~~~~~~~~~~
@@ -470,9 +489,9 @@ with any other outcome, when a START is refused and at the core reset.
 out in one cycle and the calibration ends in the next, when OUTCOME and
 COEF_STALL are loaded together. An ABORT or a receive reset seen in either of
 these two cycles ends the calibration with ABORTED or RX_RESET, and
-COEF_STALL is then 0. A STATUS read takes both fields in the same core cycle,
-so it never returns the OUTCOME of one calibration with the COEF_STALL of
-another.
+COEF_STALL is then 0. Because a STATUS read takes both fields in one core
+cycle, it never returns the OUTCOME of one calibration with the COEF_STALL
+of another.
 
 Alignment and pattern
 ---------------------
@@ -480,7 +499,9 @@ Alignment and pattern
 The receive beat counter counts ``rx_fclk`` beats modulo 256 and runs freely
 once aligned. CTRL.ALIGN clears STATUS.ALIGNED, (re)starts the pattern at beat
 0 and sets STATUS.PATTERN_RUN. When beat 0 is launched, the receive side is
-told and zeroes its beat counter. It reports back, and STATUS.ALIGNED is set.
+told and zeroes its beat counter on the 5th or 6th ``rx_fclk`` edge after
+the launch. It reports back, and STATUS.ALIGNED is set on the 5th or 6th
+``core_clk`` edge after that.
 The offset between the transmit beat count and the receive beat count is then
 fixed, but is known only to within one beat, so firmware measures the lag
 base once after each alignment (from the correlation results of one
@@ -491,6 +512,12 @@ CTRL.STOP stops the pattern and clears STATUS.PATTERN_RUN and STATUS.ALIGNED.
 ALIGN and STOP are ignored while STATUS.BUSY is 1. ``rx_rst_n`` clears
 STATUS.ALIGNED but not PATTERN_RUN.
 
+An ALIGN that reaches the core while ``rx_rst_n`` is asserted, or before the
+core sees its release, restarts the pattern but leaves STATUS.ALIGNED at 0.
+The core sees the release on the 2nd or 3rd ``core_clk`` edge after the 5th
+or 6th ``rx_fclk`` edge that follows it, within 7.5 ``rx_fclk`` cycles at
+the rated clocks, so firmware aligns again after that time.
+
 Calibration
 -----------
 
@@ -500,13 +527,16 @@ becomes REFUSED and IRQ_STATUS.ERROR is set. START while BUSY is ignored.
 
 A calibration runs as follows, with STATUS.BUSY at 1 throughout.
 
-1. After SETTLE cycles the block requests capture 0. The capture starts when
-   the receive beat counter next equals CAPTURE_BEAT, and fills buffer 0 of
-   each lane with 256 beats (1,024 samples).
+1. After SETTLE cycles the block requests capture 0. The request reaches the
+   capture logic on the 5th or 6th ``rx_fclk`` edge after it is made, and
+   the capture starts with the first beat after that at which the receive
+   beat counter equals CAPTURE_BEAT. It fills buffer 0 of each lane with 256
+   beats (1,024 samples).
 2. When capture ``p`` (``p`` < 3) completes, the block sets STATUS.PHASE_REQ
    and IRQ_STATUS.PHASE, with STATUS.REQ_PHASE = ``p`` + 1, and firmware
-   steps the local oscillator to phase ``p`` + 1. At the same time the
-   correlation of phase ``p`` starts once the correlator is free.
+   steps the local oscillator to phase ``p`` + 1. STATUS.REQ_PHASE is
+   meaningful only while PHASE_REQ is 1. At the same time the correlation
+   of phase ``p`` starts once the correlator is free.
 3. CTRL.PHASE_ACK clears STATUS.PHASE_REQ. After SETTLE more cycles, and once
    the correlation of phase ``p`` - 1 has finished, capture ``p`` + 1 is
    requested into buffer ``(p+1) mod 2``. PHASE_ACK while PHASE_REQ is 0 is
@@ -516,18 +546,28 @@ A calibration runs as follows, with STATUS.BUSY at 1 throughout.
 5. BUSY falls with OUTCOME = OK and IRQ_STATUS.DONE set, once all 128 taps
    have been transferred.
 
-CAPTURE_TIMEOUT counts from each capture request. CTRL.ABORT while BUSY, a
-timeout, a capture gap and a receive reset end the calibration at once:
-BUSY falls, OUTCOME takes the cause, IRQ_STATUS.ERROR is set and the
-coefficient channels drop ``valid``. CTRL.ABORT while not BUSY is ignored.
+A capture times out max(CAPTURE_TIMEOUT, 1) core cycles after its request,
+unless its completion reaches the core by then. CTRL.ABORT while BUSY, a
+timeout, a capture gap and a receive reset end the calibration at once.
+BUSY and PHASE_REQ fall together, OUTCOME takes the cause, IRQ_STATUS.ERROR
+is set and the coefficient channels drop ``valid``. CTRL.ABORT while not
+BUSY is ignored.
 
 If a capture was outstanding when the calibration ended, the block cancels
 it and sets STATUS.CANCEL_PENDING until the capture logic confirms the cancel
-or is seen in reset. A capture that was cancelled never completes a later
+or is seen in reset. The capture logic confirms it on the 6th or 7th
+``rx_fclk`` edge after the end, also when the cancel arrives on the same edge
+as its request, and CANCEL_PENDING clears on the 5th or 6th ``core_clk`` edge
+after that. A capture that ended on its own before the cancel arrived clears
+the bit no later. A capture that was cancelled never completes a later
 calibration's capture. After a calibration that ended in error, a capture
 buffer holds every beat of its window that was sampled at the pins before
 the capture ended, and the contents of the result and tap windows are
-undefined.
+undefined. A cancel ends the capture when the capture logic takes it, so
+the beats sampled until then are written. When the calibration ends in the
+first capture cycle, at most one beat is written. A receive reset ends the
+capture when ``rx_rst_n`` falls at the pin, and the one or two beats sampled
+after that may be written as well.
 
 LAG_BASE is taken at START. The other registers are read while the
 calibration runs, so firmware must not change CAPTURE_BEAT, SETTLE, the
@@ -592,8 +632,16 @@ one calibration after each alignment, as the integration notes describe.
 The convention puts every response shared by all lanes of a polarization on
 the receive side. The transmit responses carry only what differs between
 transmit lanes, about a unit impulse at MAIN_TAP, so that a transmit tap set
-convolved with a receive tap set matches the measured cascade delayed by
-MAIN_TAP samples.
+convolved with a receive tap set of the same polarization matches the
+measured cascade delayed by MAIN_TAP samples. The match is first order.
+Let ``u`` be the unit impulse at MAIN_TAP, ``T_t`` the transmit deviation of
+lane ``t`` (its transmit response less ``u``) and ``R_r - u`` the receive
+spread of lane ``r`` (its receive response less ``u``). For a pattern whose
+lanes are uncorrelated with each other at the 16 lags, each lag of the
+product then differs from the delayed cascade by at most
+``|T_t|_1 * |R_r - u|_1`` plus the fixed-point error, where ``|x|_1`` is the
+sum of magnitudes in units of 0x1000000. The reference model's tests hold
+the fixed-point error to 2^-9.
 
 Memory windows
 --------------

@@ -4,6 +4,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl
 source flow/lib/corners.tcl
+source flow/lib/clock_tree.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -107,6 +108,134 @@ puts "supply: $added VDD M7 straps added over the tap SRAMs"
 # two of their nets without guides, and detailed routing left them open.
 global_route -start_incremental
 
+# clock outliers
+# The tree builder can leave a register on an inner net of its subtree, and
+# the tree stage can hang a macro clock buffer on a net that lands its pin
+# after every register. In run r32 one correlator flop arrived 28 ps ahead
+# of every other core_clk register and one capture regfile's read clock
+# 15 ps after the latest, 96 ps of skew against 80. On the routed
+# parasitics each such register moves to the nearest leaf net of its
+# subtree, and each such core_clk buffer moves to the tree net that lands its
+# pin nearest to the tree stage's target, 35 ps ahead of the macro's input
+# registers. The reach is 60 um, not the tree stage's 40, because within 40
+# um of that read clock there were only leaf nets.
+proc tree_root_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {[string match clock_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set clock_nets_edited [dict create]
+set latest ""
+set register_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [string match ICG* [$master getName]]} continue
+  if {[$clock_iterm getNet] eq "NULL"} continue
+  set latency [clock_latency [get_pins [$inst getName]/CLK] core_clk]
+  if {$latency eq ""} continue
+  if {$latest eq "" || $latency > $latest} {
+    set latest $latency
+  }
+  lappend register_pins $clock_iterm
+}
+set rehung 0
+foreach buffer [$block getInsts] {
+  if {![string match macro_clock_* [$buffer getName]]} continue
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set macro_iterm $iterm
+    }
+  }
+  if {[[$macro_iterm getMTerm] getName] eq "wclk"} continue
+  set macro [$macro_iterm getInst]
+  set macro_pin [get_pins [$macro getName]/[[$macro_iterm getMTerm] getName]]
+  set clock core_clk
+  set arrival [clock_latency $macro_pin $clock]
+  if {$arrival eq "" || $arrival <= $latest} continue
+  set delay [expr {$arrival - [clock_latency [get_pins [$buffer getName]/A] $clock]}]
+  set latencies {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk rclk wclk}} continue
+    foreach start [get_pins -quiet [get_fanin -to [get_pins [$macro getName]/[[$iterm getMTerm] getName]] -startpoints_only -flat]] {
+      set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "direction == input && is_clock"]
+      if {![llength $clock_pin]} continue
+      set latency [clock_latency $clock_pin $clock]
+      if {$latency ne ""} {
+        lappend latencies $latency
+      }
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies] - 35.0}]
+  lassign [iterm_location [$buffer findITerm A]] x y
+  set best $input
+  set best_error [expr {abs($arrival - $target)}]
+  foreach net [buffered_tree_nets [tree_root_net $input]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} continue
+    if {[string match macro_clock_* [[$driver getInst] getName]]} continue
+    lassign [iterm_location $driver] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 60.0} continue
+    set latency [net_latency $net $clock]
+    if {$latency eq ""} continue
+    set error [expr {abs($latency + $delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq $input} continue
+  move_to_net [list [$buffer findITerm A]] $best
+  dict set clock_nets_edited [$input getName] $input
+  dict set clock_nets_edited [$best getName] $best
+  puts [format "eco: %s from %s to %s, %.1f ps at %s against a target of %.1f" [$buffer getName] \
+    [$input getName] [$best getName] $arrival [get_full_name $macro_pin] $target]
+  incr rehung
+}
+set moved_sinks 0
+foreach clock_iterm $register_pins {
+  set net [$clock_iterm getNet]
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set inner 1
+    }
+  }
+  if {!$inner} continue
+  lassign [iterm_location $clock_iterm] x y
+  set best ""
+  set best_distance ""
+  foreach leaf [buffered_tree_nets [tree_root_net $net]] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    lassign [iterm_location $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  move_to_net [list $clock_iterm] $best
+  dict set clock_nets_edited [$net getName] $net
+  dict set clock_nets_edited [$best getName] $best
+  puts [format "eco: %s/CLK from %s to %s, %.1f um away" [[$clock_iterm getInst] getName] [$net getName] \
+    [$best getName] $best_distance]
+  incr moved_sinks
+}
+puts "eco: $rehung macro clock buffers hung again, $moved_sinks registers moved to leaf nets"
+
 # capture cells at their pins
 # Detailed placement left some capture flops and port buffers far from their
 # pins (cap_xi_valid's flop 34 um away in run r10), which spread a lane's
@@ -177,6 +306,7 @@ foreach inst [concat $added $moved] {
     }
   }
 }
+set touched [dict merge $touched $clock_nets_edited]
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -177,11 +177,26 @@ proc scan_port_buffer {port master name input output} {
   $buffer setPlacementStatus PLACED
 }
 
+# Moves the last flop of a list that is not a synchronizer's first stage to
+# the end, so that no first stage ends the list.
+proc scan_end_off_first_stage {members} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![scan_first_stage [lindex $members $index]]} break
+  }
+  if {$index == $last} {
+    return $members
+  }
+  set moved [lindex $members $index]
+  return [concat [lreplace $members $index $index] [list $moved]]
+}
+
 # Stitches every scan flop into the given number of chains by placement.
 # Each clock tree is ordered on its own and the trees follow one another, so
 # a chain changes tree at most where one tree's flops run out. A lockup latch,
 # open while the launching clock is low, is put wherever a chain changes tree.
-# No chain ends on the first stage of a synchronizer.
+# No chain or tree ends on the first stage of a synchronizer, which would
+# then feed the port or a lockup latch.
 proc stitch_scan_chains {chains latch_cell buffer_cell stripe report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -197,7 +212,7 @@ proc stitch_scan_chains {chains latch_cell buffer_cell stripe report} {
     lappend sizes [list $root [llength [dict get $trees $root]]]
   }
   foreach entry [lsort -integer -index 1 $sizes] {
-    lappend order {*}[scan_serpentine [dict get $trees [lindex $entry 0]] [dbu $stripe]]
+    lappend order {*}[scan_end_off_first_stage [scan_serpentine [dict get $trees [lindex $entry 0]] [dbu $stripe]]]
   }
   set total [llength $order]
   puts "scan: $total flops in [dict size $trees] clock trees: [join [lsort -integer -index 1 $sizes] {, }]"
@@ -210,16 +225,7 @@ proc stitch_scan_chains {chains latch_cell buffer_cell stripe report} {
     set members [lrange $order $start [expr {$end - 1}]]
     set start $end
 
-    # the last flop must not be a synchronizer's first stage
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index > 0} {incr index -1} {
-      if {![scan_first_stage [lindex $members $index]]} break
-    }
-    if {$index != $last} {
-      set moved [lindex $members $index]
-      set members [lreplace $members $index $index]
-      lappend members $moved
-    }
+    set members [scan_end_off_first_stage $members]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]

@@ -283,6 +283,17 @@ for {set index 0} {$index < 4} {incr index} {
     -location [list [expr {double($head_x) / $dbu}] [expr {double($head_y) / $dbu}]]
 }
 
+# slews on extracted parasitics
+# The grade's ECO stage has repaired slews on extracted parasitics since its
+# run r25. In run r34 the 1,000 MHz sign-off found 37 pins over the
+# libraries' 320 ps at SS, at most 356 ps, which global routing had passed.
+# The repair is the grade's: a 10% margin, test_mode and scan_en free as in
+# the other repairs, and every placed cell locked to its footprint.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+set_case_analysis 0 $test_ports
+
 repair_hold_with_shift 10
 detailed_placement
 set added {}

@@ -7,7 +7,8 @@ findings R1 to R6. The plan of release 1.1, the coefficient stall status as
 an ECO, was reviewed in the same way and gave E1 to E4. The plan of release
 1.2, the 1,100 MHz speed grade, gave G1 to G3: its port, crossing, clock,
 hold, scan, SLVT and throughput budgets were recomputed at 909 and 1,818 ps
-and hold, and G3 came from the sign-off command's power rules. Every finding
+and hold, and G3 came from the sign-off command's power rules. The capture cancel
+repair of release 1.3, which changes a crossing, gave C1 to C4. Every finding
 below has been fixed in the specification. G1 and G2 were judged on the
 grade's final database in run r29, the build that declared release 1.2.
 Bench runs are named by their ``test=`` plusarg, model tests by their names in
@@ -279,3 +280,47 @@ Bench runs are named by their ``test=`` plusarg, model tests by their names in
        timing assumptions hold for any ratio in the specification's range.
      - release 1.1's twelve runs at 909, 1,818 and 4,000 ps in the grade's
        configuration, both release 1.x bench lists unchanged, run r18
+   * - C1
+     - A calibration that ends by CAPTURE_TIMEOUT 1 or 0, or by ABORT, in
+       its first capture cycle sends the cancel one core cycle after the
+       request. Taken on one ``rx_fclk`` edge, the request won and the
+       cancel was consumed: the capture wrote a whole window after BUSY
+       fell, and CANCEL_PENDING refused every START for 520 to 1,000 ns.
+     - high
+     - A cancel taken with its request ends it at once with status
+       CANCELLED.
+     - bench run test=errors (its ``cancel_edge`` steps), which fails on
+       release 1.2's RTL
+   * - C2
+     - With a first synchronizer stage that resolves one edge late, or with
+       the cancel's path a core period faster than the request's, the
+       cancel is taken one edge ahead of its request, finds nothing
+       pending and is dropped, and the request runs a whole capture (18 of
+       150 trials under the jitter model with C1's fix alone).
+     - medium
+     - The cancel carries the request toggle's value of the capture that it
+       ends (``cap_cancel_tag``), and a cancel for a request not yet taken
+       is held until that request arrives.
+     - ``make crossing-test``, test=cancel_edge with jitter at both clock
+       sets
+   * - C3
+     - A capture that completes as the calibration ends leaves its cancel
+       in flight. With START at once and SETTLE 0, that stale cancel and
+       the next request can be taken on one edge, and with C1's fix alone
+       the new calibration would fail with a cancelled capture.
+     - medium
+     - A cancel whose tag is the finished request's is dropped, whatever
+       arrives with it.
+     - worked through cycle by cycle in the review; no bench run reaches
+       this case
+   * - C4
+     - A cancel taken two edges after its request, with the beat counter at
+       CAPTURE_BEAT on the edge between, writes one beat into index 0 of
+       the buffer after BUSY fell. The first version of the test and of
+       the specification said that nothing is written.
+     - low
+     - The interface specification states that a cancel ends the capture
+       when the capture logic takes it, and at most one beat when the
+       calibration ends in the first capture cycle. The test allows exactly
+       that beat.
+     - ``make crossing-test``, test=cancel_edge seed 4 with jitter

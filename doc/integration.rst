@@ -8,10 +8,10 @@ on its east edge. The DSP clock spine reaches it at the north-east corner.
 Firmware drives it over AHB-Lite. Register and port behaviour is defined in
 the interface specification.
 
-These notes describe release 1.1, a functional ECO on release 1.0 that adds
-STATUS.COEF_STALL. Its pins, outline and port timing are release 1.0's, and
-its scan chains change (section Scan test). Release 1.2, the 1,100 MHz
-speed grade, is described in the last section.
+These notes describe release 1.3 at 1,000 MHz, laid out from the RTL with
+STATUS.COEF_STALL and the capture cancel repair. Its pins, outline and port
+timing are release 1.1's. Release 1.3's 1,100 MHz grade is described in the
+last section.
 
 Figures that change from run to run are given in tables, each with the run
 that measured it.
@@ -24,16 +24,16 @@ that measured it.
      - Run
    * - die (LEF ``SIZE``)
      - 138.672 x 207.36 um
-     - r16
+     - r34
    * - core, at 2.16 um from each die edge
      - 134.352 x 203.04 um
-     - r16
+     - r34
    * - signal pins
      - 452
-     - r16
+     - r34
    * - supply pins
      - VDD and VSS straps on M8 and M9 in the LEF, on M9 in the DEF and GDS
-     - r16
+     - r34
 
 Pins
 ----
@@ -49,7 +49,7 @@ edge, measured from the south-west corner of the die.
      - Pins
      - Edge
      - Layer
-     - Span (um, r16)
+     - Span (um, r34)
    * - capture lane XI (``cap_xi_data``, ``cap_xi_valid``)
      - 33
      - west
@@ -238,39 +238,32 @@ fixes that reference to one register's clock pin.
      - Run
    * - ``core_clk`` insertion from the corner pin
      - 350 ps
-     - 321.8 ps
-     - r16
+     - 320.7 ps
+     - r34
    * - ``tx_fclk`` insertion through the divider
      - 420 ps
-     - 400.8 ps
-     - r16
+     - 396.4 ps
+     - r34
    * - spread of the 33 pins of one pattern lane
      - 40 ps
-     - 36.0 ps (YI)
-     - r16
+     - 34.5 ps (XQ)
+     - r34
    * - sampling offset spread in one capture lane
      - 20 ps
-     - 13.4 ps (XI)
-     - r16
+     - 12.1 ps (XQ)
+     - r34
    * - sampling offset spread over all capture lanes
      - 60 ps
-     - 17.1 ps
-     - r16
+     - 18.9 ps
+     - r34
    * - mean clock arrival at the port registers, ``core_clk``, ``rx_fclk``,
        ``hclk``
      -
-     - 275.0, 205.0, 134.3 ps (release 1.0: 132.4 ps for ``hclk``)
-     - r16, sign-off
+     - 271.1, 196.3, 136.5 ps
+     - r34, sign-off
 
 Every figure that includes an SRAM clock pin, the ``core_clk`` insertion
 among them, is an estimate, because the kit's SRAM views are typical-only.
-
-In release 1.1 ``hclk`` arrives 1.9 ps later on average at its port
-registers than in release 1.0. Its tree kept every cell and wire. Nets
-that the ECO rerouted now run beside the wire from the ``hclk`` port
-buffer to the test clock mux, and their coupling raises that wire's
-capacitance by 0.57 fF (run r17's record, section Why hclk moved). The
-hand-off views include the shift.
 
 Resets
 ------
@@ -439,35 +432,30 @@ after scan insertion.
      - 1,107
      - 3
      - inverted
-     - 1.1 (r16)
-   * - 1 to 7
+     - 1.3, both grades (r34)
+   * - 1, 2, 4, 5, 6
      - 1,107 each
      - 0
      - inverted
-     - 1.1 (r16)
-   * - 0
-     - 1,106
-     - 3
-     - same
-     - 1.0 (r13)
-   * - 4
-     - 1,106
+     - 1.3, both grades (r34)
+   * - 3, 7
+     - 1,108 each
      - 0
      - same
-     - 1.0 (r13)
-   * - 1, 2, 3, 5, 6, 7
+     - 1.3, both grades (r34)
+   * - 0 to 7
      - 1,107 each
-     - 0
+     - 3 in chain 0
      - inverted
-     - 1.0 (r13)
+     - 1.1 (r16)
 
-Release 1.1 changes the chains at the ports. Its two stall mask flops
-(``u_sequencer.stall_mask[0]`` and ``[1]``) go into chains 4 and 0, which
-grow to 1,107 flops and now invert, so a test program written for release
-1.0 must be changed for chains 0 and 4. The order of each chain is in the
-chain list beside the final database.
+Release 1.3 has two more flops than release 1.1 (the cancel tag's capture
+side, ``u_capture_ctrl.cancel_held``, and ``u_sequencer.cap_cancel_tag``),
+so chains 3 and 7 grow to 1,108 flops and no longer invert. A test program
+written for release 1.1 must be changed for those chains. The order of
+each chain is in the chain list beside the final database.
 
-A full load therefore takes 1,107 shift cycles, 11.07 us at 100 MHz. The
+A full load therefore takes 1,108 shift cycles, 11.08 us at 100 MHz. The
 flow writes the order of every chain to ``scan_chains.txt`` beside the final
 database.
 
@@ -495,12 +483,12 @@ so the chip may run no signal over the block on those layers either.
      - 12
      - x 11.56 to 130.36
      - y 2.151 to 205.209
-     - r16
+     - r34
    * - VSS
      - 13
      - x 6.16 to 135.76
      - y 2.151 to 205.209
-     - r16
+     - r34
 
 The specification limits static IR drop to 3% per rail, measured from the
 block's own M9 pins and counting 2 mW for each of the 19 SRAMs. The drop in
@@ -517,14 +505,14 @@ on each rail.
    * - VDD
      - 3%
      - 2.68%, at the tap SRAMs
-     - r16, sign-off
+     - r34, sign-off
    * - VSS
      - 3%
      - 2.75%
-     - r16, sign-off
+     - r34, sign-off
 
 The analysis takes the logic power from the activity of the workload bench
-run, 116.0 mW in all with the SRAMs on r16. Both drops are estimates,
+run, 116.2 mW in all with the SRAMs on r34. Both drops are estimates,
 because an SRAM's power is only what its Liberty view and the 2 mW allowance
 state.
 
@@ -627,6 +615,10 @@ netlist and SPEF or by other means:
      - SIGNOFF PASS in both modes at SS, TT and FF, release 1.1 (the ECO's
        final database); the model comparison passes 42 of 42 rows within
        6 ps optimistic and 10 ps pessimistic
+   * - r34
+     - SIGNOFF PASS in both modes at SS, TT and FF, release 1.3, both
+       grades; the model comparison passes 42 of 42 rows on each, at worst
+       +5.1 and -8.0 ps at 1,000 MHz and +5.3 and -7.4 ps at 1,100 MHz
 
 Timing model comparison
 -----------------------
@@ -726,48 +718,51 @@ port:
     func   ss  capture             264     0.0   -198.7 cap_xi_data[5]             -0.4 cap_yq_data[7]         FAIL, setup differs by -198.7 ps at cap_xi_data[5], pessimistic
     compare: FAIL, 1 of 7 rows fail
 
-Release 1.2, the 1,100 MHz speed grade
---------------------------------------
+The 1,100 MHz grade
+-------------------
 
-Release 1.2 is a drop-in for release 1.1 at core_clk 909 ps, tx_fclk and
-rx_fclk 1,818 ps and hclk 4,000 ps. Its die, pins, pin layers and pin order
-are release 1.1's (the grade's sign-off compares them with release 1.1's
-final database and finds no change), so its LEF takes release 1.1's place.
-Its port budgets are given in the interface specification, section 1,100
-MHz speed grade. Release 1.2 is commit 214478f, and its views below are
-those of run r29, the clean-checkout build that declared it.
+Release 1.3's 1,100 MHz grade is a drop-in for its 1,000 MHz grade at
+core_clk 909 ps, tx_fclk and rx_fclk 1,818 ps and hclk 4,000 ps. Its die,
+pins, pin layers and pin order are the 1,000 MHz grade's (the grade's
+sign-off compares them with that final database and finds no change), so
+its LEF can take the other's place. Its port budgets are given in the
+interface specification, section 1,100 MHz speed grade. Its views below
+are those of run r34.
 
 ``make signoff`` writes its views into ``build/monsoon_lbc_1100/handoff/``,
-with the same names and the same kinds as release 1.1's (section Hand-off
-views). Its Liberty models are written at the grade's clocks, and its
+with the same names and the same kinds as the 1,000 MHz grade's (section
+Hand-off views). Its Liberty models are written at the grade's clocks, and its
 func SDC is ``constraints/monsoon_lbc_1100_func.sdc`` with the port budgets
 resolved; its shift SDC is release 1.x's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item, run r29 (the views' database)
+   * - Item, run r34 (the views' database)
      - Value
    * - core_clk insertion from the corner pin, SS
-     - 326.7 ps, at a capture regfile's read clock
+     - 318.8 ps, at a capture regfile's read clock
    * - tx_fclk insertion through the divider, SS
-     - 389.9 ps, at the tx_fclk port's falling edge
+     - 394.4 ps, at the tx_fclk port's falling edge
    * - pattern lane spread, the 33 pins of a lane
-     - 26.7 (XI), 29.9 (XQ), 36.2 (YI), 37.5 ps (YQ), within 40 ps
+     - 30.6 (XI), 32.7 (XQ), 24.4 (YI), 25.9 ps (YQ), within 40 ps
    * - capture sampling offsets
-     - 6.5 (XI), 11.8 (XQ), 9.2 (YI), 9.1 ps (YQ) in a lane, 16.2 ps over
+     - 6.3 (XI), 5.9 (XQ), 3.8 (YI), 8.9 ps (YQ) in a lane, 19.8 ps over
        all
+   * - mean clock arrival at the port registers, ``core_clk``, ``rx_fclk``,
+       ``hclk``, SS
+     - 273.1, 209.3, 136.0 ps
    * - Liberty arc sets
      - 1,142 in func and 756 in shift, at SS, TT and FF, 454 pins each
    * - models against the netlist
-     - 42 of 42 rows within the bounds, +4.2 ps optimistic at worst
-       (core_rst_n, func SS) and 6.8 ps pessimistic (hrdata[13], shift
-       SS hold)
+     - 42 of 42 rows within the bounds, +5.3 ps optimistic at worst
+       (rx_rst_n, func SS setup) and 7.4 ps pessimistic (coef_tx_valid,
+       func SS hold)
    * - power on the workload at the grade's clocks
-     - 123.6 mW at TT (estimate)
+     - 123.7 mW at TT (estimate)
    * - static IR drop
      - 1.89% on VDD, 2.39% on VSS, at the tap SRAMs' supply pins
 
-The grade's grid has more straps than release 1.1's over the two tap SRAMs
-in the south-east corner (M5 and M6 at half pitch, and three more VDD
-straps on M7). They lie inside the block and do not change its supply pins.
+The grade's grid has more straps than the 1,000 MHz grade's over the two
+tap SRAMs in the south-east corner (M5 and M6 at half pitch, and three more
+VDD straps on M7). They lie inside the block and do not change its supply pins.

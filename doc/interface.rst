@@ -360,7 +360,7 @@ Registers
      - 0
      - [0] BUSY, [1] PATTERN_RUN, [2] ALIGNED, [3] PHASE_REQ,
        [5:4] REQ_PHASE, [6] CANCEL_PENDING, [11:8] OUTCOME,
-       [13:12] COEF_STALL (release 1.1)
+       [13:12] COEF_STALL
    * - 0x0C
      - IRQ_STATUS
      - RW1C
@@ -665,15 +665,15 @@ result, tap and capture windows are read-only.
 1,100 MHz speed grade
 ---------------------
 
-Release 1.2 is a speed grade of the same block for a core clock of 1.1 GHz.
-Its ports, pins, pin order, registers and behaviour are release 1.1's, and
-this section gives only what differs.
+The 1,100 MHz grade is a layout of the same RTL for a core clock of 1.1 GHz.
+Its ports, pins, pin order, registers and behaviour are the 1,000 MHz
+grade's, and this section gives only what differs.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Release 1.x
+     - 1,000 MHz grade
      - 1,100 MHz grade
    * - ``core_clk``
      - 1.0 GHz (1,000 ps)

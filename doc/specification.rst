@@ -650,7 +650,7 @@ Clock domain crossings
    * - core_clk
      - rx_fclk
      - ``cap_req_toggle`` with held ``cap_req_buffer`` and ``cap_req_beat``,
-       and ``cap_cancel_toggle``
+       and ``cap_cancel_toggle`` with held ``cap_cancel_tag``
      - toggle, 4 stages, held data
    * - core_clk
      - rx_fclk
@@ -1231,10 +1231,12 @@ connection and two swapped flops.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c9fecce, the last change to ``rtl/``. The design
-had then passed the testbench, coverage, mutants, equivalence and the RTL
-comparison of the whole sign-off run r07. A later change to the RTL needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit c9fecce. The design had then passed the
+testbench, coverage, mutants, equivalence and the RTL comparison of the
+whole sign-off run r07. A later change to the RTL needs a reason from a
+report, a review or a failing test, named in its commit. Two such changes
+are in ``rtl/``: STATUS.COEF_STALL (section Release 1.1) and the capture
+cancel repair (section Release 1.3).
 
 Release 1.0
 -----------
@@ -1277,14 +1279,16 @@ Release 1.1
 Release 1.1 adds STATUS.COEF_STALL (interface specification, Outcome codes),
 so that firmware can tell which coefficient channel held ``ready`` low when a
 calibration ends with COEF_TIMEOUT. It is a functional ECO on release 1.0's
-final database. ``rtl/``, the flow and release 1.0's sign-off configuration
-are unchanged, and ``make`` still rebuilds release 1.0 exactly.
+final database. At commit 33c3999, ``make`` rebuilds release 1.0 from
+``rtl/`` as it was frozen and applies the ECO to it. From release 1.3 on,
+the change is part of ``rtl/`` and ``tb/``, and the ECO's files stay in
+``eco/`` (with its make rules in ``eco/eco.mk``), outside the build.
 
 Change
 ~~~~~~
 
-The change is kept in ``eco/``, and ``make eco-src`` applies it to a copy of
-``rtl/`` and ``tb/``:
+The change is kept in ``eco/`` as patches, which ``make eco-src`` applied to
+a copy of ``rtl/`` and ``tb/`` at commit 33c3999:
 
 * The coefficient writer gives, for each channel, whether its stall count
   has reached max(COEF_TIMEOUT, 1). In the cycle after the writer timed out
@@ -1651,9 +1655,10 @@ Sign-off configuration
 
 ``signoff/monsoon_lbc_1100.toml`` includes the grade's locked limits and
 names both modes. Its design file, ``speed_grade/design.json``, takes the
-RTL and testbench from release 1.1's patched copy (``make eco-src``), gives
-the clocks at the grade's periods and lists release 1.1's twelve bench runs
-with ``+rx_period_ns=1.818 +hclk_period_ns=4.0``. The sign-off command adds
+RTL and testbench from ``rtl/`` and ``tb/`` (release 1.2 took them from
+release 1.1's patched copy), gives the clocks at the grade's periods and
+lists release 1.1's twelve bench runs with ``+rx_period_ns=1.818
++hclk_period_ns=4.0``. The sign-off command adds
 ``+period_ns=0.909`` to each run. The power workload is the workload run of
 that list. Coverage and mutants are judged as in release 1.0's
 configuration, and the [frozen] table is described above.
@@ -1800,3 +1805,160 @@ utilization 54.3% (14,821 um2, 46 um2 under the 54.5% bound), 3,827 hold
 buffers against release 1.1's 3,644, SLVT 2.5%. Every own check passed on
 it, and its hand-off wrote and read back 13 views, with the 42 model rows
 within +4.2 and -6.8 ps. Run r28 had built the same database.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs the capture cancel. A cancel that reaches the capture
+logic on the same ``rx_fclk`` edge as its request, or ahead of it, ends that
+request at once with status CANCELLED, so the capture logic confirms it
+within the round trip of the two crossings, STATUS.CANCEL_PENDING clears,
+and nothing of that request is written to a capture buffer (interface
+specification, section Calibration). The release has two speed grades, each laid out anew from the
+same RTL on release 1.1's outline, pins and macro placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - Flow
+     - Build folder
+   * - 1,000 MHz
+     - ``signoff/monsoon_lbc.toml``
+     - release 1.0's stage scripts in ``flow/monsoon_lbc``
+     - ``build/monsoon_lbc``
+   * - 1,100 MHz
+     - ``signoff/monsoon_lbc_1100.toml``
+     - release 1.2's, ``flow/monsoon_lbc_1100`` on top of ``flow/monsoon_lbc``
+     - ``build/monsoon_lbc_1100``
+
+RTL and testbench
+~~~~~~~~~~~~~~~~~
+
+``rtl/`` and ``tb/`` hold release 1.1's change (STATUS.COEF_STALL and the
+``coef_stall`` test) and the repair. The capture request and the cancel
+cross as two toggles of one four-stage synchronizer, launched at least one
+core cycle apart, so either can be taken first or both on one ``rx_fclk``
+edge. The sequencer therefore sends with each cancel a tag, the value of the
+request toggle of the capture that it ends, held with the cancel toggle as
+qualified data. ``lbc_capture_ctrl`` matches the two by the tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cancel taken
+     - Tag
+     - Action
+   * - with the request, on one edge
+     - the new request's
+     - the request ends at once with status CANCELLED, and no window opens
+   * - after the request
+     - the taken request's
+     - the pending capture or the open window ends with status CANCELLED
+   * - before the request
+     - the coming request's
+     - the cancel is held, and the request ends at once when it arrives
+   * - after the capture has finished
+     - the finished request's
+     - dropped, since the done toggle already answers it
+
+In the first three cases the done toggle answers the cancel one edge
+later, as it answers a capture.
+
+The other places where events of one synchronizer meet a priority were
+read for the same fault, and none drops an event that the other side still
+answers. The capture logic's align event changes only the beat counter and
+its acknowledge. In the sequencer, a capture done wins over a capture
+timeout and over a cancel in the same cycle, and the done is then the
+answer that the cancel would have waited for. The AHB request, the register
+acknowledge and the align acknowledge each cross alone.
+
+The testbench's ``cancel_edge`` test ends calibrations by CAPTURE_TIMEOUT 1
+and 0 in the first capture cycle, with SETTLE swept from 0 to 24 so that the
+request meets every ``rx_fclk`` phase, and checks that CANCEL_PENDING is
+clear 14 core cycles after ``irq`` rises, that the next START is taken, and
+that the capture buffer that the requests named holds nothing but what the
+interface specification allows. It fails on
+release 1.2's RTL. The sign-off command takes twelve bench runs at most, so
+the ``errors`` run includes it, and ``make crossing-test`` runs it with the
+synchronizer jitter model at both clock sets, where a cancel can be taken
+ahead of its request. The bench lists are release 1.1's twelve runs, and the
+third seed of ``resets`` runs in ``make crossing-test``, as in release 1.1.
+
+Layout
+~~~~~~
+
+Both grades are built by one ``make signoff``, side by side. The 1,000 MHz
+grade runs release 1.0's flow and the 1,100 MHz grade release 1.2's, with
+two changes for release 1.3:
+
+* The scan stitcher keeps a synchronizer's first stage off the end of each
+  clock tree's part of a chain, as it does at a chain's end, so that no
+  first stage feeds a lockup latch.
+* The 1,000 MHz ECO stage moves clock outliers on the routed parasitics. A
+  register on an inner net of the tree builder's subtree moves to the
+  nearest leaf of that subtree, and a core_clk macro clock buffer whose pin
+  lands after the latest register is hung again on the tree net within
+  60 um that lands it nearest to the tree stage's target. It then repairs
+  slews on the extracted parasitics with a 10% margin, as the 1,100 MHz
+  ECO stage does. In run r34 the first step moved one correlator flop and
+  one capture regfile's read clock, and the slew repair added 7 buffers on
+  4 nets.
+
+The 1,100 MHz grade's [frozen] table keeps ports, pins, pin order and
+outline against the 1,000 MHz grade's final database. The floorplan
+script is release 1.0's, and the die, core and pin spans of run r34's
+1,000 MHz database equal those that the integration notes give for
+release 1.1. The two mask flops of STATUS.COEF_STALL and the two flops of
+the cancel tag are ordinary scan flops, and the 8,858 scan flops fill six
+chains of 1,107 and two of 1,108.
+
+Release 1.1's ECO files stay in the tree, outside the build and CI:
+``eco/`` with its make rules in ``eco/eco.mk``,
+``flow/monsoon_lbc/eco_coef_stall.tcl``, ``flow/monsoon_lbc/eco_cone.tcl``,
+``scripts/eco_taps.py``, ``tests/cases/eco_taps_bad.py`` and
+``signoff/monsoon_lbc_eco.toml``. They run at commit 33c3999, where ``make
+signoff`` rebuilds releases 1.0, 1.1 and 1.2.
+
+Results
+~~~~~~~
+
+Run r34 built both grades from a clean clone of commit 7d343cd into an
+empty build folder. The 1,000 MHz grade's sign-off then failed on slews
+(37 pins over 320 ps at SS, which global routing had passed), and commit
+a36ec24 gives its ECO stage the 1,100 MHz grade's slew repair. In the same
+clone make rebuilt the 1,000 MHz grade from its ECO stage on, and its own
+checks, hand-off and sign-off ran again. Both grades then signed off with
+SIGNOFF PASS and passed ``signoff run --release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r34
+     - 1,000 MHz
+     - 1,100 MHz
+   * - setup at SS, func
+     - +60.3 ps
+     - +29.8 ps
+   * - hold at FF, func and shift
+     - +9.1 ps
+     - +9.1 ps
+   * - core_clk insertion and skew (registers alone)
+     - 320.7 ps, 57.3 ps (45.2 ps)
+     - 318.8 ps, 51.6 ps (44.2 ps)
+   * - utilization
+     - 54.3% (14,800 um2)
+     - 54.3% (14,801 um2)
+   * - static IR drop, VDD and VSS
+     - 2.68%, 2.75%
+     - 1.89%, 2.39%
+   * - power on the workload at TT
+     - 116.2 mW
+     - 123.7 mW
+   * - hold buffers (cells named ``hold*``)
+     - 3,781
+     - 3,696
+
+The 1,100 MHz grade's hold repair is release 1.2's, and what is open for it
+(section Release 1.2, Implementation) is open for release 1.3 too.

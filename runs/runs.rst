@@ -337,3 +337,47 @@ figures use ideal clocks and placement parasitics, before timing repair.
      - not run
      - 9,071 after the tree, before the one-corner sessions
      - 53.9% after the tree
+   * - r31
+     - 5ecacab, working build, two starts of both grades
+     - global route, stopped; capture cancel repair, first and second mend
+     - +11.6 (1,000 MHz), +4.3 (1,100 MHz), first mend, global route
+     - 0
+     - +13.9 and +20.2 ps at SS, global route
+     - not read
+     - not run
+     - not measured
+     - 54.2% and 54.3% after the tree
+   * - r32
+     - 3eb7933, clean checkout, make signoff of both grades
+     - final databases; 1,000 MHz skew 96.4 ps against 80 (make measure),
+       1,100 MHz crossings fail (a synchronizer's first stage ahead of a
+       lockup latch); stopped
+     - +29.9 (1,100 MHz, sign-off)
+     - 0
+     - +8.6 ps (1,100 MHz, sign-off)
+     - 0
+     - 0 router
+     - 8,987 (1,100 MHz, sign-off)
+     - 54.3% and 54.3%
+   * - r33
+     - 49dc56b, clean checkout
+     - placement, stopped when r32's crossings miss was read
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - not measured
+     - not measured
+   * - r34
+     - 7d343cd clean checkout, then a36ec24 in the same clone from the
+       1,000 MHz ECO stage on
+     - SIGNOFF PASS for both grades and --release passes, own checks and
+       both hand-offs pass; release 1.3 declared
+     - +60.3 (1,000 MHz), +29.8 (1,100 MHz), sign-off
+     - 0
+     - +9.1 ps at FF in func and in shift, both grades
+     - 0
+     - 0 router
+     - 8,984 and 8,985 (sign-off)
+     - 54.3% and 54.3%
